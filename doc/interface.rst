@@ -1,0 +1,385 @@
+Huaihe-VRF interface
+====================
+
+Huaihe-VRF takes one renamed vector micro-op per cycle from the scheduler,
+reads up to three 512-bit registers, executes one integer, permute, compare or
+mask operation, and reports completion on the west edge. It also carries the
+core's load-return bus from the south edge to the north edge and writes vector
+loads into the register file. This document gives what is seen at the ports
+and registers, with the cycle of every result, so that a testbench can be
+written from it alone.
+
+Cycles are counted at the rising edge of ``clk``. Cycle *n* is the period that
+ends with edge *n*. A transfer on a valid/ready link happens in cycle *n* when
+both signals are high at edge *n*. An output that a register drives after edge
+*n* is seen in cycle *n+1*.
+
+Ports
+-----
+
+=================  =====  =====  ==========================================
+Port               Dir    Width  Description
+=================  =====  =====  ==========================================
+``clk``            in     1      core clock, 900 MHz
+``rst_n``          in     1      core reset, active low, asynchronous to
+                                 ``clk`` at the pin
+``ring_clk``       in     1      configuration ring clock, 200 MHz,
+                                 asynchronous to ``clk``
+``ring_rst_n``     in     1      ring reset, active low
+``iss_valid``      in     1      micro-op valid
+``iss_ready``      out    1      the cluster takes a micro-op this cycle
+``iss_uop``        in     72     micro-op, see below
+``scl_valid``      out    1      scalar result valid
+``scl_data``       out    72     ``[63:0]`` value, ``[71:64]`` scalar tag
+``cmp_valid``      out    1      completion valid
+``cmp_rob``        out    8      ROB id of the completing op
+``cmp_retry``      out    1      the op was killed and must be issued again
+``ring_in``        in     4      ring nibble in, on ``ring_clk``
+``ring_out``       out    4      ring nibble out, on ``ring_clk``
+``ldi_data``       in     512    load-return data in (south edge)
+``ldi_side``       in     64     load-return sideband in
+``ldo_data``       out    512    load-return data out (north edge)
+``ldo_side``       out    64     load-return sideband out
+``scan_en``        in     1      scan shift enable, 0 in functional mode
+``scan_in``        in     46     scan chain inputs
+``scan_out``       out    46     scan chain outputs
+=================  =====  =====  ==========================================
+
+Every output is driven by a register, except ``scan_out`` in shift mode.
+``scl_valid``, ``scl_data``, ``cmp_valid``, ``cmp_rob`` and ``cmp_retry`` are
+registers of the completion stage. ``scl_data`` holds its last value while
+``scl_valid`` is low.
+
+Micro-op
+--------
+
+==========  ========  ===================================================
+Field       Bits      Meaning
+==========  ========  ===================================================
+opcode      [5:0]     operation, see the table of operations
+ew          [7:6]     element width: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
+vd          [14:8]    vector destination tag
+vs1         [21:15]   vector source 1 tag
+vs2         [28:22]   vector source 2 tag
+vs3         [35:29]   vector source 3 tag
+msrc        [41:36]   mask source tag
+mdst        [47:42]   mask destination tag
+masked      [48]      predicate the vector result by mask ``msrc``
+rob         [56:49]   ROB id, returned on ``cmp_rob``
+imm         [64:57]   immediate, sign-extended to the element width
+sdst        [71:65]   scalar destination tag, returned on ``scl_data[70:64]``
+==========  ========  ===================================================
+
+A vector register is 512 bits, elements numbered from bit 0. Element *i* of
+width *w* occupies bits ``[w*i+w-1 : w*i]``, so a register holds 512/*w*
+elements. A mask register is 64 bits. Mask bit *i* belongs to element *i*.
+There are 32 mask registers (tags 0 to 31). A mask tag of 32 or more reads as
+zero and a write to it is dropped. ``scl_data[71]`` is always 0.
+
+Operations
+----------
+
+Fields not named in a row are ignored. "imm" is the immediate sign-extended to
+the element width. A vector result is written to ``vd``. Shift amounts are the
+low log2(*w*) bits of the element or of ``imm``.
+
+======  ==========  ========================================  ===============
+Code    Name        Result                                    Reads
+======  ==========  ========================================  ===============
+0x00    NOP         nothing                                   none
+0x01    VADD        vs1 + vs2, per element, modulo 2^w        vs1, vs2
+0x02    VSUB        vs1 - vs2                                 vs1, vs2
+0x03    VAND        vs1 & vs2                                 vs1, vs2
+0x04    VOR         vs1 | vs2                                 vs1, vs2
+0x05    VXOR        vs1 ^ vs2                                 vs1, vs2
+0x06    VMIN        signed minimum                            vs1, vs2
+0x07    VMAX        signed maximum                            vs1, vs2
+0x08    VMINU       unsigned minimum                          vs1, vs2
+0x09    VMAXU       unsigned maximum                          vs1, vs2
+0x0A    VADDI       vs1 + imm                                 vs1
+0x0B    VMV         vs1                                       vs1
+0x0C    VSPLAT      imm in every element                      none
+0x0D    VSEL        (vs1 & vs3) | (vs2 & ~vs3), bitwise       vs1, vs2, vs3
+0x10    VSLL        vs1 << vs2                                vs1, vs2
+0x11    VSRL        vs1 >> vs2, logical                       vs1, vs2
+0x12    VSRA        vs1 >> vs2, arithmetic                    vs1, vs2
+0x13    VSLLI       vs1 << imm                                vs1
+0x14    VSRLI       vs1 >> imm, logical                       vs1
+0x15    VSRAI       vs1 >> imm, arithmetic                    vs1
+0x18    VCMPEQ      mask ``mdst`` = vs1 == vs2                vs1, vs2
+0x19    VCMPNE      mask ``mdst`` = vs1 != vs2                vs1, vs2
+0x1A    VCMPLT      mask ``mdst`` = vs1 < vs2, signed         vs1, vs2
+0x1B    VCMPLTU     mask ``mdst`` = vs1 < vs2, unsigned       vs1, vs2
+0x1C    VCMPLE      mask ``mdst`` = vs1 <= vs2, signed        vs1, vs2
+0x1D    VCMPLEU     mask ``mdst`` = vs1 <= vs2, unsigned      vs1, vs2
+0x20    VPERM       permute, see below                        vs1, vs2
+0x28    MAND        mask ``mdst`` = m[msrc] & m[vs1[5:0]]     masks
+0x29    MOR         mask ``mdst`` = m[msrc] | m[vs1[5:0]]     masks
+0x2A    MXOR        mask ``mdst`` = m[msrc] ^ m[vs1[5:0]]     masks
+0x2B    MANDN       mask ``mdst`` = m[msrc] & ~m[vs1[5:0]]    masks
+0x30    MPOP        scalar = number of set bits of m[msrc]    mask
+0x31    MFF         scalar = index of the lowest set bit of   mask
+                    m[msrc], or all ones if none
+======  ==========  ========================================  ===============
+
+Every other opcode behaves as NOP. A compare sets mask bit *i* for element *i*
+and clears the mask bits from 512/*w* to 63. MPOP and MFF look only at mask
+bits 0 to 512/*w* - 1. Mask logic works on all 64 bits and ignores ``ew``.
+
+``masked`` applies only to operations with a vector result. When it is set,
+byte *b* of ``vd`` (0 to 63) is written only if mask bit *b*/(*w*/8) of
+``m[msrc]`` is set; the other bytes keep their old value. So a predicated op
+must name the register that holds the bytes to be kept as ``vd``.
+
+**Permute.** With ``ew`` of 8, 16 or 32, the permute moves 32-bit elements:
+element *j* of the result (0 to 15) is element ``vs1[32*j+3 : 32*j]`` of
+vs2. With ``ew`` of 64 it moves 64-bit elements: element *j* (0 to 7) is
+element ``vs1[64*j+2 : 64*j]`` of vs2. The other index bits are ignored.
+``masked`` and the byte enables apply by ``ew`` as for any vector result.
+
+Issue and completion
+--------------------
+
+An op whose transfer is in cycle *c* and that meets no stall completes in
+cycle *c+9*: ``cmp_valid`` is high with ``cmp_rob`` set to its ROB id and
+``cmp_retry`` clear. A scalar op (MPOP, MFF) shows its result on
+``scl_valid``/``scl_data`` in the same cycle as its completion. Ops complete in
+the order they were accepted, one per cycle at most. A stall (see below) holds
+an op in the decode stage and delays its completion and all later ones by the
+same number of cycles.
+
+The stages of an op without stalls are:
+
+=====  ======  =========================================================
+Cycle  Stage   Work
+=====  ======  =========================================================
+c      IS      transfer, issue register
+c+1    DA      decode, read-bank arbitration, bypass selects, scoreboard
+c+2    RA      read commands travel to the macros; mask read
+c+3    RD      SRAM data, parity check, bypass mux, operand registers
+c+4    EX      ALU, shifter, compare; permute operands leave the slices
+c+5    KL      parity flags are combined into a kill
+c+6    MW      mask register write
+c+7            permute results reach the slices
+c+8
+c+9    WB      register write (at edge c+9), completion, scalar result
+=====  ======  =========================================================
+
+``iss_ready`` is a register. While it is high the cluster can take one op in
+every cycle. The cluster accepts at least 64 consecutive ops without dropping
+``iss_ready`` when every op reads its registers from distinct banks, no vector
+load meets its write slot, no mask or permute dependency is closer than
+stated below, and no op is killed.
+
+**Read after write.** Every read returns, byte by byte, the value written by
+the youngest older op that wrote that byte, whatever the distance between
+them. There is no stall for a dependency on an ALU, shift, move or splat
+result. A read of a permute's result waits until the permute is three cycles
+past EX: a consumer accepted four or more cycles after an unstalled permute
+does not stall, and a nearer one stalls until then.
+
+**Register banks.** Vector register *p* lives in bank ``p[1:0]``. Each bank
+has one read port. The sources of an op that are distinct registers in one
+bank are read in consecutive cycles, and the op spends one more cycle in DA
+for each extra read in its busiest bank (a register named twice is read once).
+So VADD with vs1 = 4 and vs2 = 8 spends two cycles in DA, and VSEL with three
+distinct sources in one bank spends three. Schedulers should spread tags over
+the banks.
+
+**Masks.** A masked op, MPOP, MFF or mask logic op reads its masks in its RA
+stage. A compare or mask logic op writes its mask in its MW stage. A mask read
+in the same cycle as the write of that mask gets the new value. So an op
+accepted four or more cycles after an unstalled compare or mask logic op
+sees its mask without a stall. One accepted one to three cycles after it waits
+in DA until its RA falls in or after the writer's MW.
+
+Vector loads
+------------
+
+``ldi_side`` carries a valid bit, a vector-load bit and a destination tag:
+
+=========  ======================================================
+Bits       Meaning
+=========  ======================================================
+[0]        word valid
+[1]        vector load: write ``ldi_data`` to register ``[8:2]``
+[8:2]      vector destination tag
+[63:9]     passed through, not read
+=========  ======================================================
+
+A word on ``ldi_*`` in cycle *e* is on ``ldo_*`` in cycle *e+3*, with or
+without reset. ``ldo_side[0]`` always equals ``ldi_side[0]`` of cycle *e*.
+The stations' clock gates follow the valid bit, so the other bits of
+``ldo_data`` and ``ldo_side`` equal those of the most recent valid word, and
+hold while no valid word arrives.
+
+A valid word with the vector-load bit set in cycle *e* is written, all 64
+bytes, to its destination register at edge *e+12*. An op accepted in cycle
+*e+11* or later reads the loaded value. An op accepted earlier that reads the
+register, or any op that writes it between cycle *e* and edge *e+12*, gives
+an undefined result. A load always gets its write slot. An op whose own write
+would fall at the same edge in the same bank waits in DA, before its first
+read, until its slot is free. Words are taken from the cycle in which
+``iss_ready`` first rises after a core reset. Words that arrive during reset
+or initialization pass on the bus and are not written.
+
+Parity, kill and retry
+----------------------
+
+Each stored byte carries an odd parity bit. Parity is checked on every byte
+that an op takes from the SRAM, never on bypassed bytes. A parity error in any
+byte of any source kills the op. A killed op writes no vector register, no
+mask register and no scalar result, and completes with ``cmp_retry`` set.
+
+Once op *A* is killed, every op accepted after *A* is also killed and
+completes with ``cmp_retry`` set, and ``iss_ready`` is low from cycle *c+6*
+(with *c* the transfer cycle of an unstalled *A*) until every accepted op has
+completed. None of these ops changes any register. So the register file and
+masks hold the state from before *A*, and the core issues *A* and the ops
+after it again in order. A stored error fails again on every retry. The core
+treats a second retry of one ROB entry as an uncorrectable error.
+
+After a core reset the cluster writes zero with good parity to every vector
+register. Mask registers reset to zero.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time. Each is
+synchronized to its own clock in the cluster and reaches every register of its
+domain four edges after the pin is sampled. No port accepts a transfer while
+the logic behind it is in reset.
+
+**Core reset.** Let ``rst_n`` be sampled low first at edge *j*. Ops that have
+not completed by cycle *j+4* are dropped without completion.
+``iss_ready`` is low from cycle *j+4*, and ``cmp_valid`` and ``scl_valid``
+from cycle *j+5*, until new ops complete.
+Let ``rst_n`` be sampled high first at edge *k*. The register file is
+then initialized, and ``iss_ready`` is first high in cycle *k+41*, so the
+first op can be accepted in cycle *k+41*. This holds when ``ring_clk`` runs
+and ``ring_rst_n`` has been high for at least eight ring cycles; otherwise
+``iss_ready`` rises at the first edge at which every control copy has been
+loaded. A core reset leaves the ring's registers as they are, and the cluster
+reloads its copies of them before ``iss_ready`` rises. The load-return bus
+passes words through the whole reset.
+
+**Ring reset.** Let ``ring_rst_n`` be sampled high first at ``ring_clk`` edge
+*k*. Control registers are reset to zero. A packet whose first nibble is on
+``ring_in`` in ring cycle *k+4* or later is served. Earlier nibbles pass to
+``ring_out`` seven ring cycles later unchanged. Traffic on the core side goes
+on during a ring reset. The core's copies take the reset values within eight
+ring cycles after *k+4*.
+
+Configuration ring
+------------------
+
+The ring is a 4-bit pipeline on ``ring_clk`` with one register in each node,
+visited in this order: top (node 0), mask partition (node 1), slice 0 (node
+2), slice 1 (node 3), slice 3 (node 5), slice 2 (node 4), and a plain register
+in the top before ``ring_out``. A nibble on ``ring_in`` in ring cycle *r* is
+on ``ring_out`` in cycle *r+7*, changed only by the node that a packet
+addresses.
+
+A packet has six nibbles, sent in consecutive ring cycles. Between packets the
+controller sends nibbles with bit 3 clear (idle).
+
+======  ==========================================================
+Nibble  Contents
+======  ==========================================================
+0       bit 3 = 1 (start), bits [2:0] = node
+1       bit 0 = write, bit 1 = register (0 control, 1 status),
+        bit 2 = 0, bit 3 = done (sent as 0)
+2 to 5  data bits [3:0], [7:4], [11:8], [15:12]
+======  ==========================================================
+
+The addressed node sets done. On a read it replaces the data with the
+register's value. On a write to a control register it loads the data, and
+the data nibbles pass unchanged. A write to a status register is ignored but
+marked done. A packet to a node number above 5 passes unchanged. The next
+packet may start in the cycle after nibble 5.
+
+Each node has a 16-bit control register on the ring side and a copy of it on
+the core side, and a 16-bit status register counted on the core side with a
+copy on the ring side. A copy follows its register within eight ring cycles.
+Bit 15 of every control register toggles on each ring write to it and cannot
+be written. Bits that a node does not define read as 0.
+
+=====  =============================  ======================================
+Node   Control                        Status
+=====  =============================  ======================================
+0 top  [3:0] issue gap: after each    ops killed (completions with
+       transfer, ``iss_ready`` stays  ``cmp_retry``), saturating at 0xFFFF
+       low for this many cycles
+1 mask [0] predication off: masked    mask register writes, saturating
+       ops write every byte
+2-5    [1:0] injection: 0 off, 1      ops of this slice with a parity
+slice  read path, 2 stored, 3 off;    error, saturating
+       [5:2] byte *b*; [12:6] tag *t*
+=====  =============================  ======================================
+
+Slice *s* covers bytes 16\ *s* to 16\ *s*\ +15 of every register, so byte
+*b* of slice *s* is register byte 16\ *s*\ +\ *b*.
+
+**Error injection.** A ring write that sets the injection field arms one
+injection in that slice. Read path: the next SRAM read of register *t* in that
+slice returns byte *b* with its parity bit inverted, so the op that takes that
+byte from the SRAM is killed, and its retry passes. Stored: the next write of
+register *t* that enables byte *b* stores that byte with its parity bit
+inverted, so every later op that reads the byte from the SRAM is killed, until
+another write of the byte. An injection fires once. Another ring write to the
+control register arms it again. After a core reset an injection that was
+armed before the reset is not armed.
+
+Requests that meet
+------------------
+
+=================================  ==========================================
+Case                               Outcome
+=================================  ==========================================
+Read and write of one register     The read returns the new bytes. A read
+at the same edge                   latched by the macro at the edge of the
+                                   write is served by the bypass.
+Load and op on one bank's write    The load writes. The op waits in DA before
+slot                               its first read until its slot is free.
+Two or three sources in one bank   Read in consecutive cycles, one cycle each.
+Op and a later op that reads its   Every op accepted after a killed op is
+result, when the first is killed   killed too, so none uses its result.
+Masked op and a compare delayed    The masked op waits in DA until its mask
+by a stall                         read falls in or after the compare's
+                                   mask write.
+Ring write to a control register   The core copy takes the old value or the
+while the core copy is loading     new one, never a mixture, and holds the
+                                   new one within eight ring cycles.
+Two writes of one register in      The younger write's bytes win, byte by
+flight (a masked op over an        byte, for both the bypass and the SRAM.
+older result)
+=================================  ==========================================
+
+Measured figures
+----------------
+
+=======================  ===================================================
+Figure                   Definition
+=======================  ===================================================
+``operand_gbps``         512 bits times accepted ops per cycle, divided by
+                         the clock period in ns, over a window of a
+                         sustained conflict-free stream
+``load_bus_cycles``      cycles from a word on ``ldi_*`` to the same word
+                         on ``ldo_*``
+``mask_loop_cycles``     smallest distance, in accepted-op cycles, from a
+                         compare to a masked op that uses its result
+                         without a stall
+``permute_cycles``       cycles from the permute's register read (its RD
+                         stage, three cycles after its transfer) to its
+                         register write (its completion cycle)
+=======================  ===================================================
+
+Scan
+----
+
+In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chain *i*
+runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are in the top,
+8 to 13 in the mask partition, 14 to 21 in slice 0, 22 to 29 in slice 1, 30
+to 37 in slice 2 and 38 to 45 in slice 3. The last chain of each group holds
+the ring-clock registers of that level. In functional mode ``scan_en`` must
+be 0.

@@ -1,0 +1,314 @@
+Huaihe-VRF plan
+===============
+
+Huaihe-VRF is the vector register and mask cluster of one core. It holds 128
+vector physical registers of 512 bits in 64 two-port SRAM macros, executes one
+512-bit integer operation per cycle, keeps the mask registers, and carries the
+core's load-return bus from the load-store unit to the floating-point cluster.
+It is built in ASAP7 at 900 MHz as a top level with two hardened partitions,
+the lane slice (four copies) and the mask partition. What is seen at the ports
+is specified in the interface document; this document gives the structure
+behind it, the floorplan and the clocking.
+
+Two reliability measures follow the SPARC64 VIIIfx presentation (Fujitsu,
+2010), section 4, "High-reliability technology": registers carry parity and an
+error leads to a hardware retry of the instruction ("Instruction retry"), and
+cells that are read together are not placed side by side ("RAM layout"), so
+that a multi-cell upset flips one bit in several bytes.
+
+Levels
+------
+
+==============  =============  =========  ============  ======  =========================================
+Level           Module         Instances  Cells (plan)  Layers  Contents
+==============  =============  =========  ============  ======  =========================================
+top             ``huaihe_vrf``  one       13,000 own    M1-M7   issue, scheduler, completion, permute
+                                                                crossbar, load-bus stations, ring ends
+lane slice      ``vrf_slice``  four       22,000 each   M1-M6   16 macros, operand path with parity
+                                                                check, ALU, shifter, compare, bypass,
+                                                                write pipeline, load buffer, ring node
+mask partition  ``vrf_mask``   one        18,000        M1-M5   mask registers, compare compaction,
+                                                                mask logic, population count,
+                                                                find-first, byte enables, ring node
+==============  =============  =========  ============  ======  =========================================
+
+The instances are ``u_slice0`` to ``u_slice3`` and ``u_mask``. The mask
+register count is the parameter ``MASK_REGS`` of ``vrf_mask`` (24 to 40,
+planned 32). Mask tags stay 6 bits wide.
+
+Clocks and modes
+----------------
+
+============  ===========  =========  ===================================
+Clock         Port         Period     Domain
+============  ===========  =========  ===================================
+``clk``       ``clk``      1111 ps    everything but the ring
+``ring_clk``  ``ring_clk`` 5000 ps    configuration ring, asynchronous
+============  ===========  =========  ===================================
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is 1. Setup uncertainty is 30 ps and hold uncertainty 8 ps on
+every clock in every mode, with 5% OCV. Setup is closed at SS (0.63 V, 100 C)
+and hold at SS and FF. Flops and clock buffers are LVT. SLVT is used only
+where repair needs it and stays at or below 28% of cells at every level.
+
+Pipeline
+--------
+
+*L* denotes the last cycle that an op spends in DA. Without stalls an op
+accepted in cycle *c* has *L* = *c+1*. Every later stage is at a fixed
+distance from *L*, because nothing after DA stalls.
+
+=========  ======  ==================  ====================================
+Cycle      Stage   Where               Work
+=========  ======  ==================  ====================================
+*L*        DA      top, west strip     decode, arbitration, hit vectors,
+                                       scoreboards; command registers load
+                                       at edge *L*
+*L+1*      RA      wire, mask          read commands reach the macros,
+                                       which latch them at edge *L+1*; mask
+                                       read and byte-enable expansion
+*L+2*      RD      slices              SRAM data 218 ps after the edge,
+                                       parity, bypass mux, operand
+                                       registers; byte enables arrive
+*L+3*      EX      slices              ALU, shifter, compare into S1;
+                                       permute operands leave the slices
+*L+4*      KL      top, slices, mask   four parity flags are ORed into a
+                                       kill; crossbar select
+*L+5*      MW      mask, slices        mask write; kill reaches S2;
+                                       permute results reach the slices
+*L+6*      S3      slices
+*L+7*      S4      slices
+*L+8*      WB      slices, top         S5 drives the macros' write pins,
+                                       write at edge *L+8*; completion and
+                                       scalar on the ports
+*L+9*      S6      slices              bypass only
+=========  ======  ==================  ====================================
+
+Stage register S\ *n* holds the result in cycle *L+3+n*. Offset *o* of the
+write pipeline is the EX output for *o* = 0 and S\ *o* for *o* = 1 to 6.
+
+Register file
+-------------
+
+Vector register *p* lives in bank ``p[1:0]``, row ``p[6:2]``. Each slice has
+four banks of four ``fakeregfile_32x46`` macros. Macro *m* of a bank holds
+bytes 4\ *m* to 4\ *m*\ +3 of the slice's 16 bytes, with one odd parity bit
+each, which is 36 of the 46 columns. Column 4\ *k*\ +\ *j* holds bit *k* of
+byte *j* of the macro (bit 8 is the parity bit), so neighbouring columns
+always belong to different bytes and a two-cell upset flips one bit in each of
+two bytes. Columns 36 to 45 are never written (their mask bits are 0) and never
+read into logic.
+
+A bank that is not read keeps ``ren_in`` low, and its read-command register
+holds its address. ``wen_in`` is high only when some byte is written.
+``wmask_in`` carries the byte enables and kill. ``rclk`` and ``wclk`` are both
+``clk``.
+
+The kit's behavioural model of the macro ORs written data into the row and
+ignores ``wmask_in``. The project's own model writes only the masked columns,
+returns X for a read of a row written at the same edge, and returns X when
+``ren_in`` is low. Every simulation names it.
+
+Scheduler
+---------
+
+The scheduler in the top's west strip takes every decision. The slices and the
+mask partition follow its commands, so the four slices can never disagree.
+
+**Reads.** Each op needs *k* read cycles, the largest number of distinct
+source registers in any one bank (at least 1). In each of them every bank
+reads at most one register, in the order vs1, vs2, vs3. An op starts its reads
+only when all of these hold, and then leaves DA exactly *k* - 1 cycles later:
+
+- its write slot, the cycle *t* + *k* + 7 for a first read in cycle *t*, is
+  free in its destination bank, counting a load notice of the same cycle (ops
+  without a vector result need no slot);
+- every mask that it reads is not written by an op now in RA, RD or EX, so
+  that its RA falls in or after the writer's MW;
+- every source written by a permute is read no earlier than three cycles past
+  the permute's EX, so that the result is in S3 or later.
+
+Since load notices reserve the slot ten cycles ahead and *k* is at most 3,
+no load can take the slot after the reads start, so the permute latency from
+first read to write is at most 8.
+
+**Hit vectors.** For a read issued in cycle *t* (RD in *t+2*), ``hit[o]`` is
+set when the op at offset *o* of the write pipeline in cycle *t+2* writes the
+same register. The slice then takes each byte from the lowest offset whose
+hit is set and whose byte enable for that byte is set, else from the SRAM
+with its parity checked. Several writes of one register can be in flight when
+masked ops write in place.
+
+**Kill and flush.** The top ORs the slices' parity flags in KL. A killed op
+writes nothing and completes with ``cmp_retry``. The first kill also starts a
+flush: every op accepted after it is killed at its own KL, and ``iss_ready``
+stays low until every accepted op has completed. No poison state is kept,
+because no op after a killed one survives.
+
+**Loads.** The entry station's sideband is registered by the scheduler as a
+notice in cycle *n* (*e+2* for a word on ``ldi_*`` in cycle *e*). The notice
+reserves slot *n+10* in its bank. The slices push their lane of the middle
+station into a nine-entry FIFO in cycle *n*, and pop it into a load write
+register in cycle *n+9*, which writes at edge *n+10*. Notices are taken only
+while the cluster is out of reset and initialized.
+
+**Completion.** Every op completes in cycle *L+8*. ``cmp_retry`` is its kill.
+Scalar ops show their value on ``scl_data`` in the same cycle.
+
+Mask partition
+--------------
+
+The mask registers are flops. A compare's 16 bits per slice are registered in
+EX, reach the mask partition in KL, are compacted by element width and written
+at edge *L+5*. A mask read in RA that hits the register being written in the
+same cycle takes the compacted bits. Byte enables are expanded from the
+predicate by element width and registered at edge *L+1*, reach the slices in
+RD and take effect in EX. Mask logic reads its two sources in RA and writes in
+MW. MPOP and MFF read in RA and return the scalar in cycle *L+7* to the top,
+which drives it on ``scl_data`` in cycle *L+8*.
+
+Permute
+-------
+
+The slices drive their vs2 operand register and the low four bits of each
+32-bit element of their vs1 operand register to the crossbar in EX. The
+crossbar registers them at edge *L+3*, performs one 16:1 select of 32-bit
+elements in KL and registers the result at edge *L+4*. The slices capture
+their 128-bit lane into S3 at edge *L+5*. From RD to WB the permute takes six
+cycles, against the limit of eight.
+
+Load-return bus
+---------------
+
+Three stations (entry at the south end of the spine, middle at the die
+centre, exit at the north end) register the 576-bit word at edges *e*, *e+1*
+and *e+2*. The stations have no reset. Their data flops are clock-gated by the
+valid bit of the word they take. The slices tap the middle station.
+
+Resets
+------
+
+``rst_n`` and ``ring_rst_n`` are each synchronized in the top by two flops
+and reach every partition through a registered tree of equal depth (one
+register in the top, one at the partition's input), so every level leaves
+reset at the same edge. Flops use synchronous reset. Stations and ring stage
+registers have no reset. The ring-to-core handshakes have their own resets,
+``hs_rst_n`` and ``ring_hs_rst_n``, asserted only while both resets are
+asserted, so that a reset of one domain alone never disturbs a transfer in
+flight.
+
+``iss_ready`` is cleared one edge ahead of the rest of the logic, so no op is
+taken while the logic behind it is in reset. After a core reset each slice
+writes zero with good parity to all 32 rows of its 16 macros, and the
+scheduler raises ``iss_ready`` 37 edges after the logic leaves reset, once
+every node's control copy is loaded.
+
+Configuration ring and crossings
+--------------------------------
+
+Each node has a 4-bit stage register, a packet decoder, a 16-bit control
+register on ``ring_clk`` and the core-side copies. A word crosses between
+``ring_clk`` and ``clk`` in ``vrf_cdc_word``: the source holds the word in a
+register and toggles a request, the destination synchronizes the request with
+two flops, captures the word and returns the toggle as an acknowledge through
+two flops. The source starts a new transfer as soon as the acknowledge
+returns, so the copies follow their registers continuously, and each copy is
+loaded again after either reset without any history.
+
+Clock gating and scan
+---------------------
+
+Operand, result, load-buffer, station, crossbar and mask-register flops are
+clocked through ``vrf_cg``, a wrapper around ``ICGx1_ASAP7_75t_L`` with ``SE``
+on ``scan_en``. Synchronizers sit in ``vrf_sync`` and macros in ``vrf_sram``.
+Scan is muxed-D, with chains split by partition and clock domain, each at most
+600 flops. No chain ends on a synchronizer's first stage. Scan ports are
+declared in the RTL of every level and stitched in the layout.
+
+Partition ports
+---------------
+
+Times are the cycle in which a signal is valid, relative to *L* of the op it
+belongs to, to the DA cycle *t* in which a read was issued, or to the cycle
+*e* of a word on ``ldi_*``. Every partition input is driven by a register in
+the top and every output by a register in the partition, except the read
+commands, which drive the macros' pins directly.
+
+Common to both partitions:
+
+==================  =====  ===================================================
+Port                Dir    Description
+==================  =====  ===================================================
+``clk``             in     core clock
+``rst_n``           in     core reset from the tree, synchronous
+``hs_rst_n``        in     core-side handshake reset (both resets asserted)
+``ring_clk``        in     ring clock
+``ring_rst_n``      in     ring reset from the tree, synchronous to ring_clk
+``ring_hs_rst_n``   in     ring-side handshake reset (both resets asserted)
+``ring_in[3:0]``    in     ring nibble from the previous node
+``ring_out[3:0]``   out    ring nibble, registered
+``ring_loaded``     out    the core copy of the control register is loaded
+``scan_en``         in     scan enable
+``scan_in``         in     chain inputs (slice 8, mask 6)
+``scan_out``        out    chain outputs (slice 8, mask 6)
+==================  =====  ===================================================
+
+``vrf_slice``:
+
+====================  =====  =======  ======================================
+Port                  Dir    Time     Description
+====================  =====  =======  ======================================
+``slice_id[1:0]``     in     static   slice number, ring node = 2 + id
+``rd_en[3:0]``        in     *t+1*    bank read enable, to ``ren_in``
+``rd_row[19:0]``      in     *t+1*    bank *b* row at ``[5b+4:5b]``
+``opr_cap[2:0]``      in     *t+1*    operand slot captures in *t+2*
+``opr_bank[5:0]``     in     *t+1*    bank of slot *k* at ``[2k+1:2k]``
+``opr_hit[20:0]``     in     *t+1*    slot *k* offset *o* at ``[7k+o]``
+``ex_valid``          in     *L+1*    an op left DA
+``ex_op[5:0]``        in     *L+1*    opcode
+``ex_ew[1:0]``        in     *L+1*    element width
+``ex_imm[7:0]``       in     *L+1*    immediate
+``ex_use[2:0]``       in     *L+1*    operand slots the op reads
+``ex_wr``             in     *L+1*    the op writes a vector register
+``ex_vd[6:0]``        in     *L+1*    vector destination
+``be[15:0]``          in     *L+2*    byte enables of this slice's bytes
+``kill``              in     *L+5*    the op in S2 is killed
+``perm_res[127:0]``   in     *L+5*    crossbar result lane, into S3
+``ld_take``           in     *e+2*    push ``ld_data`` into the load FIFO
+``ld_data[127:0]``    in     *e+2*    middle station lane
+``ld_wr``             in     *e+11*   pop the FIFO into the load write
+                                      register, write at edge *e+12*
+``ld_vd[6:0]``        in     *e+11*   destination of that write
+``perr``              out    *L+4*    parity error in a byte taken from
+                                      the SRAM by the op
+``cmp_bits[15:0]``    out    *L+4*    compare bit of each element, at the
+                                      element's lowest byte, else 0
+``perm_data[127:0]``  out    *L+3*    operand slot 1 register (vs2)
+``perm_idx[15:0]``    out    *L+3*    bits [3:0] of each 32-bit element of
+                                      operand slot 0 (vs1)
+====================  =====  =======  ======================================
+
+Operand slots 0, 1 and 2 hold vs1, vs2 and vs3. Byte *b* of slice *s* is
+register byte 16\ *s*\ +\ *b*, so ``be`` of slice *s* is bits 16\ *s*\ +15
+to 16\ *s* of the mask partition's ``be``.
+
+``vrf_mask``:
+
+====================  =====  =======  ======================================
+Port                  Dir    Time     Description
+====================  =====  =======  ======================================
+``mk_valid``          in     *L+1*    an op left DA
+``mk_op[5:0]``        in     *L+1*    opcode
+``mk_ew[1:0]``        in     *L+1*    element width
+``mk_masked``         in     *L+1*    predicated op with a vector result
+``mk_src1[5:0]``      in     *L+1*    ``msrc``
+``mk_src2[5:0]``      in     *L+1*    ``vs1[5:0]`` for mask logic
+``mk_dst[5:0]``       in     *L+1*    ``mdst``
+``cmp_in[63:0]``      in     *L+4*    slice *s* compare bits at
+                                      ``[16s+15:16s]``
+``kill``              in     *L+5*    the op in MW is killed
+``be[63:0]``          out    *L+2*    byte enables (all ones when not
+                                      predicated)
+``scl_value[63:0]``   out    *L+7*    MPOP or MFF result
+====================  =====  =======  ======================================

@@ -1,0 +1,32 @@
+# Huaihe-VRF lane slice partition: limits from the specification
+
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.111
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 0.5
+
+[routing]
+top_layer = "M6"
+
+[power]
+macro_mw = { fakeregfile_32x46 = 1.0 }

@@ -1,0 +1,35 @@
+// Simulation model of the fakeregfile_32x46 macro. Unlike the kit's
+// behavioural model, a write replaces only the columns whose wmask_in bit is
+// set. A read of the row written at the same edge, and a cycle without
+// ren_in, return X, since the macro defines neither.
+module fakeregfile_32x46 (
+    output logic [45:0] rdata_out,
+    input  logic [4:0]  raddr_in,
+    input  logic        ren_in,
+    input  logic [45:0] wdata_in,
+    input  logic [4:0]  waddr_in,
+    input  logic        wen_in,
+    input  logic [45:0] wmask_in,
+    input  logic        rclk,
+    input  logic        wclk
+);
+
+    logic [45:0] mem [0:31];
+
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    always_ff @(posedge rclk) begin
+        if (!ren_in) begin
+            rdata_out <= 'x;
+        end else if (wen_in && waddr_in == raddr_in) begin
+            rdata_out <= 'x;
+        end else begin
+            rdata_out <= mem[raddr_in];
+        end
+    end
+
+endmodule

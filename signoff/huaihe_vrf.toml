@@ -1,0 +1,39 @@
+include = "signoff/huaihe_vrf.limits.toml"
+design = "design.json"
+patience = 6
+
+[files]
+synth = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/1_synth.v"
+odb = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/6_final.odb"
+gds = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/huaihe_vrf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/huaihe_vrf.shift.sdc"]
+
+# The kit's model ORs writes and ignores the mask; ours writes masked columns.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "vrf_slice"
+lef = "build/vrf_slice/results/asap7/vrf_slice/base/vrf_slice.lef"
+gds = "build/vrf_slice/results/asap7/vrf_slice/base/6_final.gds"
+lib = { slow = "build/vrf_slice/views/vrf_slice_SS.lib", typical = "build/vrf_slice/views/vrf_slice_TT.lib", fast = "build/vrf_slice/views/vrf_slice_FF.lib" }
+
+[[macro]]
+name = "vrf_mask"
+lef = "build/vrf_mask/results/asap7/vrf_mask/base/vrf_mask.lef"
+gds = "build/vrf_mask/results/asap7/vrf_mask/base/6_final.gds"
+lib = { slow = "build/vrf_mask/views/vrf_mask_SS.lib", typical = "build/vrf_mask/views/vrf_mask_TT.lib", fast = "build/vrf_mask/views/vrf_mask_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched in the layout; the RTL declares the ports with outputs tied low"

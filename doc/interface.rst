@@ -73,7 +73,7 @@ sdst        [71:65]   scalar destination tag, returned on ``scl_data[70:64]``
 A vector register is 512 bits, elements numbered from bit 0. Element *i* of
 width *w* occupies bits ``[w*i+w-1 : w*i]``, so a register holds 512/*w*
 elements. A mask register is 64 bits. Mask bit *i* belongs to element *i*.
-There are 32 mask registers (tags 0 to 31). A mask tag of 32 or more reads as
+There are 40 mask registers (tags 0 to 39). A mask tag of 40 or more reads as
 zero and a write to it is dropped. ``scl_data[71]`` is always 0.
 
 Operations
@@ -245,7 +245,9 @@ register. Mask registers reset to zero.
 Resets
 ------
 
-Both resets are active low and may be asserted at any time. Each is
+Both resets are active low and may be asserted at any time. At power-up
+both must be asserted together, with both clocks running, for at least eight
+``ring_clk`` cycles. Each is
 synchronized to its own clock in the cluster and reaches every register of its
 domain four edges after the pin is sampled. No port accepts a transfer while
 the logic behind it is in reset.

@@ -34,7 +34,9 @@ mask partition  ``vrf_mask``   one        18,000        M1-M5   mask registers, 
 
 The instances are ``u_slice0`` to ``u_slice3`` and ``u_mask``. The mask
 register count is the parameter ``MASK_REGS`` of ``vrf_mask`` (24 to 40,
-planned 32). Mask tags stay 6 bits wide.
+planned 32). The first synthesis gave far fewer cells than planned at every
+count in the range, so ``MASK_REGS`` is 40, the count nearest the plan. Mask
+tags stay 6 bits wide.
 
 Clocks and modes
 ----------------

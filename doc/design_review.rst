@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in
+it. They worked concrete cases through it and reported only faults they could
+show. A second reading of the plan and the requirements added the rows S1 to
+S4. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the bench run or flow run that
+covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The macro registers its own read address. With a bank address
+       register in the slice at the end of RA, data comes one cycle late and
+       every later stage slips.
+     - serious
+     - The scheduler's per-slice read-command registers load at edge *L* and
+       drive the macros' pins through the RA cycle.
+     - @R1@
+   * - R2
+     - A compare delayed in DA by a bank conflict writes its mask one cycle
+       late, and a masked op five cycles after it reads the old mask.
+     - serious
+     - The mask partition forwards the value being written to a read of the
+       same register in that cycle; the scheduler holds a masked op in DA
+       while a writer of its mask is in RA, RD or EX.
+     - @R2@
+   * - R3
+     - A killed op's result reaches younger ops through the bypass, and they
+       complete normally.
+     - serious
+     - A kill flushes: every op accepted after the killed one is killed too
+       and ``iss_ready`` stays low until all have completed. This replaces
+       the poison bits of the first plan (see S3).
+     - @R3@
+   * - R4
+     - A stored upset, or an unwritten register after power-up, fails every
+       retry and the core hangs.
+     - serious
+     - Zero with good parity is written to every row after a core reset; a
+       second retry of one ROB entry is uncorrectable by the core's rule;
+       both read-path and stored injection exist.
+     - @R4@
+   * - R5
+     - After a lone reset of one side of a toggle handshake, the core's copy
+       of a control register depends on how many writes came before.
+     - serious
+     - Transfers run continuously, the destination follows the request
+       while in reset, and the source side is reset only when both domains
+       are, so every copy is reloaded after either reset.
+     - @R5@
+   * - R6
+     - Bus words and ring nibbles in the first cycle after reset are lost.
+     - serious
+     - Stations and ring stage registers have no reset; only the tap and the
+       node decoders do.
+     - @R6@
+   * - R7
+     - ``iss_ready`` rises before the logic behind it leaves reset.
+     - serious
+     - ``iss_ready`` is cleared one edge ahead of the logic and rises at a
+       fixed count after the reset tree, once the register file is
+       initialized and the control copies are loaded.
+     - @R7@
+   * - R8
+     - A permute and an execute op issued three cycles apart collide on the
+       completion port and a bank's write port.
+     - serious
+     - Every op writes and completes at *L+8*; every mask write is at *L+5*.
+       Only loads reserve slots.
+     - @R8@
+   * - R9
+     - The kit's macro model ORs written data and ignores ``wmask_in``.
+     - serious
+     - The project's own model writes only masked columns and is named in
+       every simulation.
+     - @R9@
+   * - R10
+     - Over a slice the top owns only M7, which is vertical, so the 576-bit
+       bus cannot run over the slices.
+     - serious
+     - A spine of about 40 um carries the bus on M5 and M7.
+     - @R10@
+   * - R11
+     - With random tags about a quarter of two-source ops meet a bank
+       conflict, which gives 0.81 op per cycle.
+     - serious
+     - None in hardware: each bank has one read port by the requirements.
+       The rate is specified for ops whose sources lie in distinct banks,
+       and the interface document tells the renamer to spread tags.
+     - @R11@
+   * - R12
+     - Registering after each 4:1 stage of the crossbar keeps 2,048 bits of
+       flops and overfills the top.
+     - serious
+     - One 16:1 select between input and output registers.
+     - @R12@
+   * - R13
+     - With one feed point a bump, the top's IR drop exceeds its share.
+     - serious
+     - Shares of 0.5% per partition and 2.5% for the top; bumps modelled as
+       points under the pad on a 50 um grid for each rail.
+     - @R13@
+   * - R14
+     - The mask partition's straps end on M5 and the top's next layer above
+       it is M7, both vertical.
+     - minor
+     - M6 straps over the mask partition.
+     - @R14@
+   * - R15
+     - Sizing ``MASK_REGS`` toward 18,000 cells was held to add logic for
+       size.
+     - rejected
+     - The requirements give the range for exactly this use after trial
+       synthesis; nothing is padded.
+     - @R15@
+   * - S1
+     - A masked op leaves its disabled bytes alone in the SRAM, but the
+       whole result register reached the bypass, so a near consumer saw
+       other bytes than a far one.
+     - serious
+     - The bypass selects byte by byte the youngest in-flight write that
+       enables the byte, else the SRAM byte. There is no merge at EX.
+     - @S1@
+   * - S2
+     - A consumer accepted seven cycles after its producer has its read
+       latched at the edge of the write, and the write pipeline no longer
+       holds the result.
+     - serious
+     - S6 keeps the written data and enables one more cycle as a bypass
+       source; the macro model returns X for such a read.
+     - @S2@
+   * - S3
+     - A killed op is retried after a younger masked write to the same
+       register has completed, and overwrites it.
+     - serious
+     - The flush of R3: no op after a killed one completes normally, so the
+       retry replays them all in order.
+     - @S3@
+   * - S4
+     - A permute with both sources in one bank, meeting load slots, took
+       nine cycles from first read to write.
+     - serious
+     - Load slots are ten cycles after the notice, and an op starts its
+       reads only when the slot after its last read is free.
+     - @S4@

@@ -174,7 +174,11 @@ stated below, and no op is killed.
 **Read after write.** Every read returns, byte by byte, the value written by
 the youngest older op that wrote that byte, whatever the distance between
 them. There is no stall for a dependency on an ALU, shift, move or splat
-result. A read of a permute's result waits until the permute is three cycles
+result, with one exception: a read whose macro latch would fall at the edge of
+a predicated write of the same register (seven cycles after an unstalled
+predicated producer) waits one cycle in DA, because the disabled bytes must
+come from the SRAM and the macro does not define a row that is read and
+written at the same edge. A read of a permute's result waits until the permute is three cycles
 past EX: a consumer accepted four or more cycles after an unstalled permute
 does not stall, and a nearer one stalls until then.
 
@@ -267,8 +271,10 @@ passes words through the whole reset.
 
 **Ring reset.** Let ``ring_rst_n`` be sampled high first at ``ring_clk`` edge
 *k*. Control registers are reset to zero. A packet whose first nibble is on
-``ring_in`` in ring cycle *k+4* or later is served. Earlier nibbles pass to
-``ring_out`` seven ring cycles later unchanged. Traffic on the core side goes
+``ring_in`` in ring cycle *k+4* or later is served by every node. An earlier
+packet passes to ``ring_out`` seven ring cycles later unchanged, because each
+node leaves reset in the cycle that the first nibble sent in cycle *k+4*
+reaches it. Traffic on the core side goes
 on during a ring reset. The core's copies take the reset values within eight
 ring cycles after *k+4*.
 
@@ -282,23 +288,26 @@ in the top before ``ring_out``. A nibble on ``ring_in`` in ring cycle *r* is
 on ``ring_out`` in cycle *r+7*, changed only by the node that a packet
 addresses.
 
-A packet has six nibbles, sent in consecutive ring cycles. Between packets the
-controller sends nibbles with bit 3 clear (idle).
+A packet has eight nibbles, sent in consecutive ring cycles. Only the first
+nibble of a packet has bit 3 set, so a node always knows where a packet
+starts, and a nibble with bit 3 set abandons any packet in progress. Between
+packets the controller sends nibbles with bit 3 clear (idle).
 
 ======  ==========================================================
 Nibble  Contents
 ======  ==========================================================
 0       bit 3 = 1 (start), bits [2:0] = node
 1       bit 0 = write, bit 1 = register (0 control, 1 status),
-        bit 2 = 0, bit 3 = done (sent as 0)
-2 to 5  data bits [3:0], [7:4], [11:8], [15:12]
+        bit 2 = done (sent as 0), bit 3 = 0
+2 to 7  data bits [2:0], [5:3], [8:6], [11:9], [14:12] and [15] in
+        bits [2:0] of each nibble, bit 3 = 0
 ======  ==========================================================
 
 The addressed node sets done. On a read it replaces the data with the
 register's value. On a write to a control register it loads the data, and
 the data nibbles pass unchanged. A write to a status register is ignored but
 marked done. A packet to a node number above 5 passes unchanged. The next
-packet may start in the cycle after nibble 5.
+packet may start in the cycle after nibble 7.
 
 Each node has a 16-bit control register on the ring side and a copy of it on
 the core side, and a 16-bit status register counted on the core side with a
@@ -339,8 +348,10 @@ Requests that meet
 Case                               Outcome
 =================================  ==========================================
 Read and write of one register     The read returns the new bytes. A read
-at the same edge                   latched by the macro at the edge of the
-                                   write is served by the bypass.
+at the same edge                   latched by the macro at the edge of an
+                                   unpredicated write is served by the
+                                   bypass. An op that would read at the edge
+                                   of a predicated write waits one cycle.
 Load and op on one bank's write    The load writes. The op waits in DA before
 slot                               its first read until its slot is free.
 Two or three sources in one bank   Read in consecutive cycles, one cycle each.

@@ -129,7 +129,9 @@ only when all of these hold, and then leaves DA exactly *k* - 1 cycles later:
 - every mask that it reads is not written by an op now in RA, RD or EX, so
   that its RA falls in or after the writer's MW;
 - every source written by a permute is read no earlier than three cycles past
-  the permute's EX, so that the result is in S3 or later.
+  the permute's EX, so that the result is in S3 or later;
+- no read is latched at the edge of a predicated write of the same register,
+  since the disabled bytes come from a row that the macro is writing.
 
 Since load notices reserve the slot ten cycles ahead and *k* is at most 3,
 no load can take the slot after the reads start, so the permute latency from
@@ -194,7 +196,11 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are each synchronized in the top by two flops
 and reach every partition through a registered tree of equal depth (one
 register in the top, one at the partition's input), so every level leaves
-reset at the same edge. Flops use synchronous reset. Stations and ring stage
+the core reset at the same edge. The ring reset is asserted at every node at
+once, but its release is delayed by one ring cycle for each node along the
+ring, so that each node leaves reset with the first nibble that node 0 saw
+after its own release, and a packet is served by all nodes or by none.
+Flops use synchronous reset. Stations and ring stage
 registers have no reset. The ring-to-core handshakes have their own resets,
 ``hs_rst_n`` and ``ring_hs_rst_n``, asserted only while both resets are
 asserted, so that a reset of one domain alone never disturbs a transfer in

@@ -21,31 +21,33 @@ module vrf_ring_node #(
 
     localparam logic [2:0] POS_IDLE = 3'd0;
     localparam logic [2:0] POS_CMD = 3'd1;
-    localparam logic [2:0] POS_LAST = 3'd5;
+    localparam logic [2:0] POS_LAST = 3'd7;
 
     logic [2:0]  pos;
     logic        hit;
     logic        write;
     logic        status;
-    logic [15:0] shift;
+    logic [17:0] shift;
     logic [15:0] ctrl_ring;
     logic [15:0] stat_ring;
-    logic        stat_loaded;
     logic [3:0]  nibble;
     logic [15:0] ctrl_next;
+    // verilator lint_off UNUSEDSIGNAL
+    logic        stat_loaded;
+    // verilator lint_on UNUSEDSIGNAL
 
-    // packet position and addressing
+    // Packet position and addressing. Only a first nibble has bit 3 set, so
+    // a node that leaves reset in the middle of a packet never takes one of
+    // its data nibbles for a start.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             pos <= POS_IDLE;
             hit <= 1'b0;
             write <= 1'b0;
             status <= 1'b0;
-        end else if (pos == POS_IDLE) begin
-            if (ring_in[3]) begin
-                pos <= POS_CMD;
-                hit <= ring_in[2:0] == node_id;
-            end
+        end else if (ring_in[3]) begin
+            pos <= POS_CMD;
+            hit <= ring_in[2:0] == node_id;
         end else if (pos == POS_CMD) begin
             pos <= pos + 3'd1;
             write <= ring_in[0];
@@ -53,29 +55,31 @@ module vrf_ring_node #(
         end else if (pos == POS_LAST) begin
             pos <= POS_IDLE;
             hit <= 1'b0;
-        end else begin
+        end else if (pos != POS_IDLE) begin
             pos <= pos + 3'd1;
         end
     end
 
     // Read data is taken as a snapshot when the command nibble passes, so a
     // status copy that changes during the packet is never torn. A write
-    // collects its nibbles in the same register.
+    // collects its three-bit pieces in the same register.
     always_ff @(posedge ring_clk) begin
         if (pos == POS_CMD) begin
-            shift <= ring_in[1] ? stat_ring : ctrl_ring;
+            shift <= {2'b00, ring_in[1] ? stat_ring : ctrl_ring};
         end else if (pos != POS_IDLE) begin
-            shift <= {ring_in, shift[15:4]};
+            shift <= {ring_in[2:0], shift[17:3]};
         end
     end
 
     // outgoing nibble
     always_comb begin
         nibble = ring_in;
-        if (hit && pos == POS_CMD) begin
-            nibble = ring_in | 4'b1000;
+        if (ring_in[3]) begin
+            nibble = ring_in;
+        end else if (hit && pos == POS_CMD) begin
+            nibble = ring_in | 4'b0100;
         end else if (hit && !write && pos != POS_IDLE) begin
-            nibble = shift[3:0];
+            nibble = {1'b0, shift[2:0]};
         end
     end
 
@@ -84,12 +88,12 @@ module vrf_ring_node #(
     end
 
     // control register, bit 15 toggles on every write
-    assign ctrl_next = {~ctrl_ring[15], ring_in[2:0] & CTRL_BITS[14:12], shift[15:4] & CTRL_BITS[11:0]};
+    assign ctrl_next = {~ctrl_ring[15], shift[17:3] & CTRL_BITS};
 
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             ctrl_ring <= '0;
-        end else if (hit && write && !status && pos == POS_LAST) begin
+        end else if (hit && write && !status && pos == POS_LAST && !ring_in[3]) begin
             ctrl_ring <= ctrl_next;
         end
     end

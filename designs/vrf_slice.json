@@ -1,31 +1,92 @@
 {
   "top": "vrf_slice",
-  "files": ["rtl/common/*.sv", "rtl/slice/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/slice/*.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "ring_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "hs_rst_n", "active": "low", "sync": true},
-    {"port": "ring_rst_n", "active": "low", "sync": true},
-    {"port": "ring_hs_rst_n", "active": "low", "sync": true}
+    {
+      "port": "hs_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "ring_hs_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "huaihe_vrf_tb",
-    "files": ["rtl/mask/*.sv", "rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/mask/*.sv",
+      "rtl/top/*.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/*"],
+    "data": [
+      "tests/cases/*"
+    ],
     "instance": "dut.u_slice0",
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=hazard",
+      "+test=ops",
+      "+test=mask",
+      "+test=permute",
+      "+test=parity",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/*.py",
-  "macros": ["fakeregfile_32x46"],
+  "model": "model/vrf_model.py",
+  "macros": [
+    "fakeregfile_32x46"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vrf_slice/config.mk", "sdc": ["flow/constraints/vrf_slice.func.sdc", "flow/constraints/vrf_slice.shift.sdc"]},
-  "goal": {"figure": "bench_operand_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["SPARC64 VIIIfx presentation (Fujitsu, 2010)"]}
+  "flow": {
+    "config": "flow/vrf_slice/config.mk",
+    "sdc": [
+      "flow/constraints/vrf_slice.func.sdc",
+      "flow/constraints/vrf_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_operand_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "SPARC64 VIIIfx presentation (Fujitsu, 2010)"
+    ]
+  }
 }

@@ -24,7 +24,7 @@ covers it. Bench runs are named by their plusargs.
      - serious
      - The scheduler's per-slice read-command registers load at edge *L* and
        drive the macros' pins through the RA cycle.
-     - @R1@
+     - ``test=hazard`` (read after write at distances 1 to 10); placed timing of the slice's read-command inputs. Flat timing of the path to the farthest macro has not been run yet.
    * - R2
      - A compare delayed in DA by a bank conflict writes its mask one cycle
        late, and a masked op five cycles after it reads the old mask.
@@ -32,7 +32,7 @@ covers it. Bench runs are named by their plusargs.
      - The mask partition forwards the value being written to a read of the
        same register in that cycle; the scheduler holds a masked op in DA
        while a writer of its mask is in RA, RD or EX.
-     - @R2@
+     - ``test=mask`` (readers at distances 1 to 6, a compare delayed by one and by two cycles)
    * - R3
      - A killed op's result reaches younger ops through the bypass, and they
        complete normally.
@@ -40,7 +40,7 @@ covers it. Bench runs are named by their plusargs.
      - A kill flushes: every op accepted after the killed one is killed too
        and ``iss_ready`` stays low until all have completed. This replaces
        the poison bits of the first plan (see S3).
-     - @R3@
+     - ``test=parity`` (ops at distances 1 to 9 behind a killed op)
    * - R4
      - A stored upset, or an unwritten register after power-up, fails every
        retry and the core hangs.
@@ -48,7 +48,7 @@ covers it. Bench runs are named by their plusargs.
      - Zero with good parity is written to every row after a core reset; a
        second retry of one ROB entry is uncorrectable by the core's rule;
        both read-path and stored injection exist.
-     - @R4@
+     - ``test=parity`` (both injections), ``test=core_reset`` (every register zero after reset). The four-state simulation after reset has not been run yet.
    * - R5
      - After a lone reset of one side of a toggle handshake, the core's copy
        of a control register depends on how many writes came before.
@@ -56,39 +56,39 @@ covers it. Bench runs are named by their plusargs.
      - Transfers run continuously, the destination follows the request
        while in reset, and the source side is reset only when both domains
        are, so every copy is reloaded after either reset.
-     - @R5@
+     - ``test=core_reset`` and ``test=ring_reset`` (each reset alone in mid-traffic, every control register read back)
    * - R6
      - Bus words and ring nibbles in the first cycle after reset are lost.
      - serious
      - Stations and ring stage registers have no reset; only the tap and the
        node decoders do.
-     - @R6@
+     - ``test=core_reset`` (bus words in the first cycles after reset), ``test=ring_reset`` (packets from *k* to *k+5*)
    * - R7
      - ``iss_ready`` rises before the logic behind it leaves reset.
      - serious
      - ``iss_ready`` is cleared one edge ahead of the logic and rises at a
        fixed count after the reset tree, once the register file is
        initialized and the control copies are loaded.
-     - @R7@
+     - ``test=core_reset`` (an issue attempt in every cycle, first accept at *k+41*)
    * - R8
      - A permute and an execute op issued three cycles apart collide on the
        completion port and a bank's write port.
      - serious
      - Every op writes and completes at *L+8*; every mask write is at *L+5*.
        Only loads reserve slots.
-     - @R8@
+     - ``test=workload`` (permutes mixed into the sustained stream)
    * - R9
      - The kit's macro model ORs written data and ignores ``wmask_in``.
      - serious
      - The project's own model writes only masked columns and is named in
        every simulation.
-     - @R9@
+     - ``test=hazard`` and ``test=ops`` (predicated writes and reused registers) on RTL. Gate-level runs have not been made yet.
    * - R10
      - Over a slice the top owns only M7, which is vertical, so the 576-bit
        bus cannot run over the slices.
      - serious
      - A spine of about 40 um carries the bus on M5 and M7.
-     - @R10@
+     - Global route of the top with no overflow. Not run yet.
    * - R11
      - With random tags about a quarter of two-source ops meet a bank
        conflict, which gives 0.81 op per cycle.
@@ -96,32 +96,32 @@ covers it. Bench runs are named by their plusargs.
      - None in hardware: each bank has one read port by the requirements.
        The rate is specified for ops whose sources lie in distinct banks,
        and the interface document tells the renamer to spread tags.
-     - @R11@
+     - ``test=workload`` (``operand_gbps`` on a conflict-free stream, ``random_tag_gbps`` on random tags)
    * - R12
      - Registering after each 4:1 stage of the crossbar keeps 2,048 bits of
        flops and overfills the top.
      - serious
      - One 16:1 select between input and output registers.
-     - @R12@
+     - The top's own cell count at its first synthesis.
    * - R13
      - With one feed point a bump, the top's IR drop exceeds its share.
      - serious
      - Shares of 0.5% per partition and 2.5% for the top; bumps modelled as
        points under the pad on a 50 um grid for each rail.
-     - @R13@
+     - The ``ir`` check at every level. Not run yet.
    * - R14
      - The mask partition's straps end on M5 and the top's next layer above
        it is M7, both vertical.
      - minor
      - M6 straps over the mask partition.
-     - @R14@
+     - The ``grid`` and ``ir`` checks at the top. Not run yet.
    * - R15
      - Sizing ``MASK_REGS`` toward 18,000 cells was held to add logic for
        size.
      - rejected
      - The requirements give the range for exactly this use after trial
        synthesis; nothing is padded.
-     - @R15@
+     - None needed.
    * - S1
      - A masked op leaves its disabled bytes alone in the SRAM, but the
        whole result register reached the bypass, so a near consumer saw
@@ -129,7 +129,7 @@ covers it. Bench runs are named by their plusargs.
      - serious
      - The bypass selects byte by byte the youngest in-flight write that
        enables the byte, else the SRAM byte. There is no merge at EX.
-     - @S1@
+     - ``test=hazard`` (disabled bytes near and far, two writes of one register in flight)
    * - S2
      - A consumer accepted seven cycles after its producer has its read
        latched at the edge of the write, and the write pipeline no longer
@@ -137,18 +137,18 @@ covers it. Bench runs are named by their plusargs.
      - serious
      - S6 keeps the written data and enables one more cycle as a bypass
        source; the macro model returns X for such a read.
-     - @S2@
+     - ``test=hazard`` (distance 7 through every operand slot, and the predicated same-edge wait)
    * - S3
      - A killed op is retried after a younger masked write to the same
        register has completed, and overwrites it.
      - serious
      - The flush of R3: no op after a killed one completes normally, so the
        retry replays them all in order.
-     - @S3@
+     - ``test=parity`` (a younger masked write of the killed op's register)
    * - S4
      - A permute with both sources in one bank, meeting load slots, took
        nine cycles from first read to write.
      - serious
      - Load slots are ten cycles after the notice, and an op starts its
        reads only when the slot after its last read is free.
-     - @S4@
+     - ``test=permute`` (same-bank sources while loads take the slots it would want)

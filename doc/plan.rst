@@ -126,10 +126,10 @@ only when all of these hold, and then leaves DA exactly *k* - 1 cycles later:
 - its write slot, the cycle *t* + *k* + 7 for a first read in cycle *t*, is
   free in its destination bank, counting a load notice of the same cycle (ops
   without a vector result need no slot);
-- every mask that it reads is not written by an op now in RA, RD or EX, so
-  that its RA falls in or after the writer's MW;
-- every source written by a permute is read no earlier than three cycles past
-  the permute's EX, so that the result is in S3 or later;
+- its RA (*L+1*) falls in or after the MW of every older writer of a mask
+  that it reads, where a read in the writer's MW takes the forwarded value;
+- each read of a source written by a permute reaches RD no earlier than three
+  cycles past the permute's EX, so that the result is in S3 or later;
 - no read is latched at the edge of a predicated write of the same register,
   since the disabled bytes come from a row that the macro is writing.
 

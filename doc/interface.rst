@@ -48,7 +48,8 @@ Port               Dir    Width  Description
 Every output is driven by a register, except ``scan_out`` in shift mode.
 ``scl_valid``, ``scl_data``, ``cmp_valid``, ``cmp_rob`` and ``cmp_retry`` are
 registers of the completion stage. ``scl_data`` holds its last value while
-``scl_valid`` is low.
+``scl_valid`` is low, and is zero after a core reset until the first scalar
+result.
 
 Micro-op
 --------

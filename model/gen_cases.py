@@ -541,6 +541,50 @@ def pattern(bits):
     return join([0xFF if (bits >> i) & 1 else 0 for i in range(64)], 8)
 
 
+def sweep_masks(rng):
+    """An empty and a full mask, then one whose lowest set bit is p for each p, with
+    random bits above p that are neither all set nor all clear. Bits 8, 16 and 32 are
+    set above p, so that every width's limit has a set bit just past it."""
+    cases = [0, MASK64]
+    for p in range(64):
+        above = list(range(p + 1, 64))
+        bits = 1 << p
+        for b in above:
+            if rng.random() < 0.5:
+                bits |= 1 << b
+        for limit in (8, 16, 32):
+            if limit > p:
+                bits |= 1 << limit
+        if len(above) >= 2:
+            free = [b for b in above if b not in (8, 16, 32)]
+            on, off = rng.sample(free, 2)
+            bits = (bits | (1 << on)) & ~(1 << off)
+        cases.append(bits)
+    return cases
+
+
+def find_first_sweep(prog, pool, masks):
+    """MFF and MPOP at every width on each of the sweep masks, built by a load and a
+    compare against zero."""
+    rng = prog.rng
+    cases = sweep_masks(rng)
+    holders = [r for r in pool if r & 3 != ZERO_REG & 3]
+    for start in range(0, len(cases), len(masks)):
+        batch = cases[start:start + len(masks)]
+        prog.op(VSPLAT, ew=0, vd=ZERO_REG, imm=0)
+        loaded = []
+        for reg, bits in zip(rng.sample(holders, len(batch)), batch):
+            prog.load(reg, pattern(bits))
+            loaded.append((reg, prog.time))
+        for (reg, e), mask in zip(loaded, masks):
+            prog.op(VCMPNE, at=max(prog.time + 1, e + 11), ew=0, vs1=reg, vs2=ZERO_REG, mdst=mask)
+        for mask in masks[:len(batch)]:
+            for ew in range(4):
+                prog.op(MFF, ew=ew, msrc=mask)
+                prog.op(MPOP, ew=ew, msrc=mask)
+        prog.idle()
+
+
 # Runs
 
 def run_workload(prog):
@@ -873,6 +917,8 @@ def run_ops(prog):
     prog.idle()
     prog.check(keep)
     prog.check_masks([masks[5], masks[6], masks[13], 33, 35, 39])
+    prog.idle()
+    find_first_sweep(prog, outs, masks[:16])
     prog.end()
 
 
@@ -1107,8 +1153,14 @@ def run_core_reset(prog):
     quiet = prog.pick(regs, 2)
     arm(prog, 1, 1, 5, quiet)
 
-    # Reset in mid-traffic: ops complete up to j+4 and later ones are dropped
-    traffic(prog, [r for r in regs if r != quiet], masks, 40, load_pool=range(100, 112))
+    # Reset in mid-traffic: ops complete up to j+4 and later ones are dropped. The last
+    # scalar before it (MFF of an empty mask, tag 127) leaves scl_data[70:0] all ones, so
+    # the reset has every bit to clear.
+    busy = [r for r in regs if r != quiet]
+    traffic(prog, busy, masks, 40, load_pool=range(100, 112))
+    prog.op(MFF, ew=0, msrc=45, sdst=0x7F)
+    for i in range(5):
+        filler(prog, busy, strict=False)
     hold = prog.core_reset(hold=7, fill=Uop(VADD, vd=3, vs1=4, vs2=5, rob=0xEE))
     for i, r in enumerate(rng.sample(regs, 4)):
         prog.load(r, schedule=2 + i)
@@ -1140,6 +1192,7 @@ def run_core_reset(prog):
     prog.idle()
     prog.ring(0, write=1, data=2)
     prog.idle()
+    prog.op(MFF, gap=3, ew=0, msrc=45, sdst=0x7F)
     for i in range(6):
         filler(prog, regs[:8], gap=3)
     hold = prog.core_reset(hold=5)

@@ -507,7 +507,7 @@ module huaihe_vrf_tb;
         if (started) begin
             check_ready(n);
             check_completion(n);
-            check_scalar_hold();
+            check_scalar_hold(n);
             check_transfer(n);
         end
         check_bus(n);
@@ -607,17 +607,25 @@ module huaihe_vrf_tb;
         end
     endfunction
 
-    // scl_data holds its last value while scl_valid is low
+    // scl_data holds its last value while scl_valid is low, and is zero from the
+    // core's release until the first scalar result
     logic [71:0] scalar_last;
     bit scalar_known;
+    int zero_checks;
 
-    function automatic void check_scalar_hold();
+    function automatic void check_scalar_hold(input longint n);
         if (scl_valid) begin
             scalar_last = scl_data;
             scalar_known = 1'b1;
-        end else if (scalar_known && scl_data != scalar_last) begin
+        end else if (scalar_known && scl_data !== scalar_last) begin
             fail($sformatf("scl_data changed to %018x while scl_valid is low", scl_data));
             scalar_last = scl_data;
+        end else if (!scalar_known && n >= reset_k + 4) begin
+            zero_checks++;
+            if (scl_data !== 72'd0) begin
+                fail($sformatf("scl_data is %018x in cycle %0d, before any scalar result since the reset (k=%0d)",
+                               scl_data, n, reset_k));
+            end
         end
     endfunction
 
@@ -1257,8 +1265,11 @@ module huaihe_vrf_tb;
         if (permute_worst >= 0) begin
             $display("FIGURE permute_cycles %0d", permute_worst);
         end
-        $display("%0d commands, %0d cycles, %0d completions (%0d retried), %0d ops dropped by reset, %0d scalars checked, %0d ring packets, %0d errors",
-                 pc, cycle, completions, retries, dropped, scalar_checks, ring_sent, errors);
+        if (zero_checks == 0) begin
+            fail("scl_data was never checked between a reset and the first scalar result");
+        end
+        $display("%0d commands, %0d cycles, %0d completions (%0d retried), %0d ops dropped by reset, %0d scalars checked, %0d cycles of scl_data zero after reset, %0d ring packets, %0d errors",
+                 pc, cycle, completions, retries, dropped, scalar_checks, zero_checks, ring_sent, errors);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -1274,6 +1285,7 @@ module huaihe_vrf_tb;
         completions = 0;
         retries = 0;
         scalar_checks = 0;
+        zero_checks = 0;
         dropped = 0;
         scalar_known = 1'b0;
         cycle = 0;

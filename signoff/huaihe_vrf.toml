@@ -3,7 +3,7 @@ design = "design.json"
 patience = 6
 
 [files]
-synth = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/1_synth.v"
+synth = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/1_2_yosys.v"
 odb = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/6_final.odb"
 gds = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/6_final.gds"
 
@@ -37,3 +37,40 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL declares the ports with outputs tied low"
+
+# Shift mode keeps the functional budgets, and scan ports have theirs in both modes
+[[timing.port]]
+name = ["iss_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["scl_*", "cmp_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ldi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ldo_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["ring_in", "ring_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]

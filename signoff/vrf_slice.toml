@@ -3,7 +3,7 @@ design = "designs/vrf_slice.json"
 patience = 3
 
 [files]
-synth = "build/vrf_slice/results/asap7/vrf_slice/base/1_synth.v"
+synth = "build/vrf_slice/results/asap7/vrf_slice/base/1_2_yosys.v"
 odb = "build/vrf_slice/results/asap7/vrf_slice/base/6_final.odb"
 gds = "build/vrf_slice/results/asap7/vrf_slice/base/6_final.gds"
 
@@ -25,3 +25,50 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in the layout; the RTL declares the ports with outputs tied low"
+
+# Partition port budgets, from the top's pipeline
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["rst_n", "hs_rst_n", "rd_en", "rd_row", "opr_cap", "opr_bank", "opr_hit", "ex_*", "kill", "ld_take", "ld_wr", "ld_vd"]
+input_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["perm_res", "ld_data"]
+input_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["perm_data", "perm_idx", "perr"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["be"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["cmp_bits"]
+output_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["ring_loaded"]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = ["ring_in", "ring_rst_n", "ring_hs_rst_n", "slice_id"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["ring_out"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["scan_out"]
+modes = ["shift"]
+output_ns = [0.0, 2.5]

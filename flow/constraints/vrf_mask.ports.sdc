@@ -1,0 +1,52 @@
+# vrf_mask port budgets, the same in both modes
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Every port meets a register in the top or in a slice within one cycle, so
+# a budget is the part of the 1111 ps cycle spent outside the partition. The
+# west strip lies beside it (a register and a short route, 300 ps). Byte
+# enables and compare bits cross a wire cycle to or from a slice, whose
+# register sits at its pin, over the whole channel (800 ps, which leaves
+# 281 ps inside). The ring gives each of two neighbouring nodes 2000 ps of
+# its 5000 ps cycle and the route between them the rest.
+set near 300
+set channel 800
+set ring_budget 3000
+
+# scheduler and reset tree from the west strip
+set near_inputs [get_ports {rst_n hs_rst_n mk_* kill}]
+set_input_delay {*}$core -max $near $near_inputs
+set_input_delay {*}$core -min 0 $near_inputs
+
+# scalar result and control copy status to the west strip
+set near_outputs [get_ports {scl_value* ring_loaded}]
+set_output_delay {*}$core -max $near $near_outputs
+set_output_delay {*}$core -min 0 $near_outputs
+
+# compare bits from the slices
+set_input_delay {*}$core -max $channel [get_ports cmp_in*]
+set_input_delay {*}$core -min 0 [get_ports cmp_in*]
+
+# byte enables to the slices
+set_output_delay {*}$core -max $channel [get_ports be*]
+set_output_delay {*}$core -min 0 [get_ports be*]
+
+# configuration ring
+set ring_inputs [get_ports {ring_in* ring_rst_n ring_hs_rst_n}]
+set_input_delay {*}$ring -max $ring_budget $ring_inputs
+set_input_delay {*}$ring -min 0 $ring_inputs
+set_output_delay {*}$ring -max $ring_budget [get_ports ring_out*]
+set_output_delay {*}$ring -min 0 [get_ports ring_out*]
+
+# Scan inputs, the last chain holding the ring-clock registers. In
+# functional mode the scan flops check their scan inputs only with scan_en
+# high, so these delays time nothing there. Scan outputs are timed in shift
+# mode only.
+set scan_budget 2500
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
+set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[5]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[5]}]

@@ -1,0 +1,18 @@
+# vrf_mask, scan shift mode
+
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Shift mode: every scan register takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source flow/constraints/common.sdc
+
+source flow/constraints/vrf_mask.ports.sdc
+
+# scan outputs, the last chain on ring_clk
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]}]
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[5]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[5]}]

@@ -1,0 +1,22 @@
+# vrf_slice, scan shift mode
+
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+
+# Shift mode: every scan register takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source flow/constraints/common.sdc
+
+# The register-file macro has a typical view only, so it takes a 10% derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
+
+source flow/constraints/vrf_slice.ports.sdc
+
+# scan outputs, the last chain on ring_clk
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core -max $scan_budget $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_output_delay {*}$ring -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[7]}]

@@ -1,0 +1,21 @@
+# vrf_slice power grid: M1 and M2 rails under the rows, M5 straps and M6
+# straps, which are the partition's supply pins. The top joins them with M7.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The macros' supply pins are M4 bars across their width. The strap pitch is
+# below the macro's width, so at least one M5 strap crosses every macro.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells fakeregfile_32x46
+add_pdn_connect -grid macros -layers {M4 M5}

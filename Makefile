@@ -43,3 +43,43 @@ $(LEVELS:%=%-place): %-place: %-floorplan
 .SECONDEXPANSION:
 build/%/floorplan.tcl: build/$$*/reports/asap7/$$*/base/synth_stat.txt flow/scripts/floorplan.py
 	python3 flow/scripts/floorplan.py $* $< build/$*
+
+include flow/huaihe_vrf/top.mk
+
+# Checks of every landing
+#
+# ci runs the function checks on RTL, takes the slice through global and
+# detailed placement with the flow and floorplan checks, and holds every
+# level's constraints to its limits with signoff's early run. The top is
+# synthesized against interim views of the partitions, which CI does not
+# harden.
+SIGNOFF = signoff
+SLICE_RESULTS = build/vrf_slice/results/asap7/vrf_slice/base
+SLICE_REPORTS = build/vrf_slice/reports/asap7/vrf_slice/base
+MASK_RESULTS = build/vrf_mask/results/asap7/vrf_mask/base
+slow_libs = $(shell $(ORFS_PRINT) print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
+ORFS_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*
+
+.PHONY: ci ci-function ci-flow ci-early lint
+ci: ci-function ci-flow ci-early
+
+ci-function:
+	$(SIGNOFF) lock
+	$(SIGNOFF) run signoff/huaihe_vrf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
+
+ci-flow: vrf_slice-place
+	$(MAKE) --no-print-directory vrf_slice-flow-check
+	python3 scripts/check_floorplan.py vrf_slice $(SLICE_RESULTS)/3_place.odb flow/vrf_slice/config.mk --stat $(SLICE_REPORTS)/synth_stat.txt
+
+%-flow-check:
+	LIBS="$(slow_libs)" ODB=build/$*/results/asap7/$*/base/3_place.odb SDC=flow/constraints/$*.func.sdc \
+		openroad -exit -no_init scripts/flow_check.tcl
+
+ci-early: vrf_slice-place vrf_mask-synth
+	$(MAKE) --no-print-directory huaihe_vrf-synth TOP_VIEWS=interim
+	$(SIGNOFF) run signoff/vrf_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/ci-early-vrf_slice
+	$(SIGNOFF) run signoff/vrf_mask.toml --early $(MASK_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-vrf_mask
+	$(SIGNOFF) run signoff/huaihe_vrf.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-huaihe_vrf
+
+lint:
+	verilator --lint-only -Wall -Wno-SYNCASYNCNET --top-module huaihe_vrf rtl/*/*.sv models/fakeregfile_32x46.sv models/ICGx1_ASAP7_75t_L.v

@@ -35,3 +35,4 @@ export PDN_TCL = flow/scripts/mask_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl

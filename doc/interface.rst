@@ -54,9 +54,9 @@ result.
 Micro-op
 --------
 
-==========  ========  ===================================================
+==========  ========  =======================================================
 Field       Bits      Meaning
-==========  ========  ===================================================
+==========  ========  =======================================================
 opcode      [5:0]     operation, see the table of operations
 ew          [7:6]     element width: 0 = 8, 1 = 16, 2 = 32, 3 = 64 bits
 vd          [14:8]    vector destination tag
@@ -69,7 +69,7 @@ masked      [48]      predicate the vector result by mask ``msrc``
 rob         [56:49]   ROB id, returned on ``cmp_rob``
 imm         [64:57]   immediate, sign-extended to the element width
 sdst        [71:65]   scalar destination tag, returned on ``scl_data[70:64]``
-==========  ========  ===================================================
+==========  ========  =======================================================
 
 A vector register is 512 bits, elements numbered from bit 0. Element *i* of
 width *w* occupies bits ``[w*i+w-1 : w*i]``, so a register holds 512/*w*
@@ -316,18 +316,18 @@ copy on the ring side. A copy follows its register within eight ring cycles.
 Bit 15 of every control register toggles on each ring write to it and cannot
 be written. Bits that a node does not define read as 0.
 
-=====  =============================  ======================================
-Node   Control                        Status
-=====  =============================  ======================================
-0 top  [3:0] issue gap: after each    ops killed (completions with
-       transfer, ``iss_ready`` stays  ``cmp_retry``), saturating at 0xFFFF
-       low for this many cycles
-1 mask [0] predication off: masked    mask register writes, saturating
-       ops write every byte
-2-5    [1:0] injection: 0 off, 1      ops of this slice with a parity
-slice  read path, 2 stored, 3 off;    error, saturating
-       [5:2] byte *b*; [12:6] tag *t*
-=====  =============================  ======================================
+======  ==============================  ======================================
+Node    Control                         Status
+======  ==============================  ======================================
+0 top   [3:0] issue gap: after each     ops killed (completions with
+        transfer, ``iss_ready`` stays   ``cmp_retry``), saturating at 0xFFFF
+        low for this many cycles
+1 mask  [0] predication off: masked     mask register writes, saturating
+        ops write every byte
+2-5     [1:0] injection: 0 off, 1       ops of this slice with a parity
+slice   read path, 2 stored, 3 off;     error, saturating
+        [5:2] byte *b*; [12:6] tag *t*
+======  ==============================  ======================================
 
 Slice *s* covers bytes 16\ *s* to 16\ *s*\ +15 of every register, so byte
 *b* of slice *s* is register byte 16\ *s*\ +\ *b*.
@@ -345,9 +345,9 @@ armed before the reset is not armed.
 Requests that meet
 ------------------
 
-=================================  ==========================================
+=================================  ===========================================
 Case                               Outcome
-=================================  ==========================================
+=================================  ===========================================
 Read and write of one register     The read returns the new bytes. A read
 at the same edge                   latched by the macro at the edge of an
                                    unpredicated write is served by the
@@ -367,7 +367,7 @@ while the core copy is loading     new one, never a mixture, and holds the
 Two writes of one register in      The younger write's bytes win, byte by
 flight (a masked op over an        byte, for both the bypass and the SRAM.
 older result)
-=================================  ==========================================
+=================================  ===========================================
 
 Measured figures
 ----------------

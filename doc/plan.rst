@@ -19,34 +19,53 @@ that a multi-cell upset flips one bit in several bytes.
 Levels
 ------
 
-==============  =============  =========  ============  ======  =========================================
-Level           Module         Instances  Cells (plan)  Layers  Contents
-==============  =============  =========  ============  ======  =========================================
-top             ``huaihe_vrf``  one       13,000 own    M1-M7   issue, scheduler, completion, permute
-                                                                crossbar, load-bus stations, ring ends
-lane slice      ``vrf_slice``  four       22,000 each   M1-M6   16 macros, operand path with parity
-                                                                check, ALU, shifter, compare, bypass,
-                                                                write pipeline, load buffer, ring node
-mask partition  ``vrf_mask``   one        18,000        M1-M5   mask registers, compare compaction,
-                                                                mask logic, population count,
-                                                                find-first, byte enables, ring node
-==============  =============  =========  ============  ======  =========================================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (plan)
+     - Layers
+     - Contents
+   * - top
+     - ``huaihe_vrf``
+     - one
+     - 13,000 own
+     - M1-M7
+     - issue, scheduler, completion, permute crossbar, load-bus stations,
+       ring ends
+   * - lane slice
+     - ``vrf_slice``
+     - four
+     - 22,000 each
+     - M1-M6
+     - 16 macros, operand path with parity check, ALU, shifter, compare,
+       bypass, write pipeline, load buffer, ring node
+   * - mask partition
+     - ``vrf_mask``
+     - one
+     - 10,000
+     - M1-M5
+     - mask registers, compare compaction, mask logic, population count,
+       find-first, byte enables, ring node
 
 The instances are ``u_slice0`` to ``u_slice3`` and ``u_mask``. The mask
 register count is the parameter ``MASK_REGS`` of ``vrf_mask`` (24 to 40,
-planned 32). The first synthesis gave far fewer cells than planned at every
-count in the range, so ``MASK_REGS`` is 40, the count nearest the plan. Mask
+planned 32). The first synthesis gave far fewer cells than the 18,000 first planned at
+every count in the range, so ``MASK_REGS`` is 40, the count nearest that
+plan, and the planned size is corrected to 10,000. Mask
 tags stay 6 bits wide.
 
 Clocks and modes
 ----------------
 
-============  ===========  =========  ===================================
-Clock         Port         Period     Domain
-============  ===========  =========  ===================================
-``clk``       ``clk``      1111 ps    everything but the ring
-``ring_clk``  ``ring_clk`` 5000 ps    configuration ring, asynchronous
-============  ===========  =========  ===================================
+============  ============  =========  ===================================
+Clock         Port          Period     Domain
+============  ============  =========  ===================================
+``clk``       ``clk``       1111 ps    everything but the ring
+``ring_clk``  ``ring_clk``  5000 ps    configuration ring, asynchronous
+============  ============  =========  ===================================
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
 and ``scan_en`` is 1. Setup uncertainty is 30 ps and hold uncertainty 8 ps on
@@ -233,6 +252,116 @@ on ``scan_en``. Synchronizers sit in ``vrf_sync`` and macros in ``vrf_sram``.
 Scan is muxed-D, with chains split by partition and clock domain, each at most
 600 flops. No chain ends on a synchronizer's first stage. Scan ports are
 declared in the RTL of every level and stitched in the layout.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, long side east-west. The slices form a 2x2
+block around a north-south spine of top logic, and the west column holds the
+top's west strip along the die edge and the mask partition beside it,
+centred on the mouth of the horizontal channel between the slice rows.
+
+::
+
+                      north edge: ldo_* (exit station)
+   +----+--------+-----------------+-------+-----------------+
+   |    |        |  u_slice0 (R0)  |       |  u_slice1 (MY)  |
+   |west|        |                 | spine |                 |
+   |strip u_mask |---------------- channel ------------------|
+   |    |        |  u_slice2 (MX)  |       |  u_slice3 (R180)|
+   |    |        |                 |       |                 |
+   +----+--------+-----------------+-------+-----------------+
+                      south edge: ldi_* (entry station)
+
+The orientations turn every slice's inner corner to the die centre, where the
+crossbar and the middle station sit. A slice has its permute, load-tap and
+parity pins on the edge facing the spine, near the corner at the die centre,
+and every other pin on the edge facing the channel. The mask partition has
+its byte-enable and compare pins on the middle third of its east edge, at the
+channel's mouth, and every other pin on its west edge, facing the strip.
+
+**Sizes.** Each partition's core is sized from its synthesized cell area at
+52% utilization, with a 2.16 um margin to the die edge on every side. The
+first synthesis (the run record "First synthesis of the partitions") gave:
+
+==============  ==============  =============  ========================
+Level           Cell area       Core (um)      Die (um)
+==============  ==============  =============  ========================
+``vrf_slice``   2,651 um2 and   102.8 x 86.4   107.1 x 90.7
+                16 macros of
+                102.1 um2
+``vrf_mask``    1,697 um2       40.6 x 82.1    44.9 x 86.4
+==============  ==============  =============  ========================
+
+In a slice the bank stack (four banks at a pitch of 17.28 um, which lies on
+rows and on M4 tracks) takes 80% of the core height; the strip along the
+channel edge holds the read-command buffers and the channel-side registers.
+The mask partition is twice as high as wide so that it spans the channel's
+mouth.
+
+The top adds the west strip (12.2 um), a gap of 5.4 um beside the mask
+partition, the 40 um spine and a 10.8 um channel. Two slice rows and the
+channel give a height of 198.2 um, and the west strip, the mask column, two
+slices and the spine a width of 317.1 um, so the die is 317.1 x 198.2 um,
+1.600:1. The channel between the slice rows is within the 12 um limit.
+
+**Pins against edges.** The top's west edge (198 um) carries 262 signal
+pins, the issue, scalar, completion, ring, clock, reset and scan ports. The
+576 bits of ``ldi_*`` enter the south edge under the spine, 40 um wide, on M5
+(48 nm pitch, 833 tracks) and M7 (64 nm pitch, 625 tracks), which uses 40% of
+those tracks; ``ldo_*`` leave the north edge the same way. A slice's 401
+spine-side pins take the southern half of its east edge (43 um) on M4 and
+M6, a quarter of the tracks there.
+
+**Read path.** Of the 1111 ps cycle, 30 ps go to uncertainty, about 240 ps
+to the macro's access (218 ps with the 10% derate of its typical-only view)
+and about 25 ps to the operand register's setup, which leaves about 815 ps
+for the wire from the macro's pins, the byte parity tree and the per-byte
+bypass mux. The placed slice kept about 270 ps of it (the run record
+"Placement of the partitions"). The macros' 50 ps input hold is paid on the
+write side, whose registers sit beside the pins.
+
+Bus plan
+--------
+
+===============  =======  ======================  ===================  ==========  ==============
+Bus              Width    Path                    Stations             Layers      Feedthroughs
+===============  =======  ======================  ===================  ==========  ==============
+load-return      576      south edge to north     entry (south end of  M5, M7      none
+                          edge inside the spine   the spine), middle
+                                                  (die centre), exit
+                                                  (north end)
+load taps        4 x 128  middle station to each  registered in the    M4, M6      none
+                          slice's spine edge      slice's load FIFO
+permute out      4 x 144  slices' spine edges to  crossbar input       M4, M6      none
+                          the crossbar            registers
+permute back     4 x 128  crossbar to the slices  crossbar output      M4, M6      none
+                                                  registers
+read commands    4 x 54   west strip through the  scheduler copies,    M4, M6      none
+                          channel to each slice   one per slice
+op commands      4 x 37   west strip through the  scheduler copies     M4, M6      none
+and loads                 channel
+byte enables     64 and   mask partition through  mask registers,      M4, M6      none
+and compares     64       the channel             slice registers
+parity and kill  4 and 5  slices to the west      scheduler registers  M4, M6      none
+                          strip and back
+===============  =======  ======================  ===================  ==========  ==============
+
+The load-return bus and the permute traffic cross only in the spine, on
+orthogonal layers, and neither crosses a slice. The channel carries about 500
+east-west signals at its mouth, against about 670 tracks on M2, M4 and M6 in
+its 10.8 um; it holds only routing and repeaters.
+
+Power
+-----
+
+Slices carry an M1-M2 rail grid and straps up to M6, the mask partition up to
+M5. The top adds M6 straps over the mask partition, M7 over all, and M8 and M9
+carry power only. Feed points for sign-off are bumps on a 50 um grid for each
+rail, each bump modelled as several points on the M9 straps under its pad.
+The static IR-drop limit of 3% per rail is shared out as 0.5% inside a
+partition and 2.5% in the top, with 1.0 mW per SRAM macro, since the drops of
+the levels add.
 
 Partition ports
 ---------------

@@ -6,12 +6,12 @@ Both partitions were synthesized by the flow (``make vrf_slice-synth``,
 the ASAP7 LVT, RVT and SLVT cells at the slow corner. The counts are those of
 the flow's ``synth_stat`` report.
 
-============  ==========  ============  ==================  ===============
-Level         Plan        Synthesized   Area (um2)          Note
-============  ==========  ============  ==================  ===============
-``vrf_slice`` 22,000      24,204        4,285 with macros   16 macros
-``vrf_mask``  18,000      10,190        1,697               MASK_REGS = 40
-============  ==========  ============  ==================  ===============
+=============  ==========  ============  ==================  ===============
+Level          Plan        Synthesized   Area (um2)          Note
+=============  ==========  ============  ==================  ===============
+``vrf_slice``  22,000      24,204        4,285 with macros   16 macros
+``vrf_mask``   18,000      10,190        1,697               MASK_REGS = 40
+=============  ==========  ============  ==================  ===============
 
 The slice is 10% over its plan, which the 52% starting utilization absorbs.
 

@@ -5,12 +5,12 @@ Both partitions were taken through global and detailed placement at clk
 1111 ps with ``make vrf_slice-place`` and ``make vrf_mask-place`` at commit
 ``ca31ad4``, four threads, slow and fast corners, ideal clocks.
 
-============  =============  ========  ======  ========  ========
-Level         Core (um)      Placed    Util.   SLVT      WNS/TNS
-============  =============  ========  ======  ========  ========
-``vrf_slice`` 102.8 x 86.4   24,264    53%     14%       +72 ps/0
-``vrf_mask``  40.6 x 82.1    10,001    51%     18%       +114 ps/0
-============  =============  ========  ======  ========  ========
+=============  =============  ========  ======  ========  =========
+Level          Core (um)      Placed    Util.   SLVT      WNS/TNS
+=============  =============  ========  ======  ========  =========
+``vrf_slice``  102.8 x 86.4   24,264    53%     14%       +72 ps/0
+``vrf_mask``   40.6 x 82.1    10,001    51%     18%       +114 ps/0
+=============  =============  ========  ======  ========  =========
 
 The figures are before the clock tree, with placement parasitics and the
 macro's typical view derated by 10%, so they are estimates.

@@ -60,10 +60,10 @@ MASK_RESULTS = build/vrf_mask/results/asap7/vrf_mask/base
 slow_libs = $(shell $(ORFS_PRINT) print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^SLOW_LIB_FILES: //p')
 ORFS_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*
 
-.PHONY: ci ci-function ci-flow ci-early lint
+.PHONY: ci ci-function ci-flow ci-early fourstate lint
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: fourstate
 	$(SIGNOFF) lock
 	$(SIGNOFF) run signoff/huaihe_vrf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci-function
 
@@ -80,6 +80,15 @@ ci-early: vrf_slice-place vrf_mask-synth
 	$(SIGNOFF) run signoff/vrf_slice.toml --early $(SLICE_RESULTS)/3_place.odb --out build/signoff/ci-early-vrf_slice
 	$(SIGNOFF) run signoff/vrf_mask.toml --early $(MASK_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-vrf_mask
 	$(SIGNOFF) run signoff/huaihe_vrf.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/ci-early-huaihe_vrf
+
+# Four-state reset check on RTL, or on a netlist with NETLIST=file.v
+FOURSTATE_DESIGN = $(if $(NETLIST),$(NETLIST) rtl/common/vrf_sram.sv,rtl/*/*.sv)
+fourstate:
+	mkdir -p build/fourstate
+	iverilog -g2012 -o build/fourstate/sim -s huaihe_vrf_fourstate_tb $(FOURSTATE_DESIGN) \
+		models/fakeregfile_32x46.sv models/ICGx1_ASAP7_75t_L.v tb/fourstate/huaihe_vrf_fourstate_tb.sv
+	vvp -n build/fourstate/sim | tee build/fourstate/run.log
+	grep -q "^FOURSTATE PASS" build/fourstate/run.log
 
 lint:
 	verilator --lint-only -Wall -Wno-SYNCASYNCNET --top-module huaihe_vrf rtl/*/*.sv models/fakeregfile_32x46.sv models/ICGx1_ASAP7_75t_L.v

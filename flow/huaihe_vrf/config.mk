@@ -1,0 +1,89 @@
+# huaihe_vrf top level
+
+export DESIGN_NAME = huaihe_vrf
+export DESIGN_NICKNAME = huaihe_vrf
+export PLATFORM = asap7
+export NUM_CORES = 4
+
+TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+TOP_BUILD ?= $(TOP_ROOT)/build/huaihe_vrf
+
+# Partition views: the hardened abstracts and timing models, or the interim
+# ones that interim_views.py writes from the RTL ports and port budgets.
+TOP_VIEWS ?= hardened
+ifeq ($(TOP_VIEWS),interim)
+  SLICE_LEF = $(TOP_BUILD)/interim/vrf_slice.lef
+  MASK_LEF = $(TOP_BUILD)/interim/vrf_mask.lef
+  SLICE_SLOW_LIB = $(TOP_BUILD)/interim/vrf_slice_slow.lib
+  MASK_SLOW_LIB = $(TOP_BUILD)/interim/vrf_mask_slow.lib
+  SLICE_FAST_LIB = $(TOP_BUILD)/interim/vrf_slice_fast.lib
+  MASK_FAST_LIB = $(TOP_BUILD)/interim/vrf_mask_fast.lib
+else
+  SLICE_LEF = $(TOP_ROOT)/build/vrf_slice/results/asap7/vrf_slice/base/vrf_slice.lef
+  MASK_LEF = $(TOP_ROOT)/build/vrf_mask/results/asap7/vrf_mask/base/vrf_mask.lef
+  SLICE_SLOW_LIB = $(TOP_ROOT)/build/vrf_slice/views/vrf_slice_SS.lib
+  MASK_SLOW_LIB = $(TOP_ROOT)/build/vrf_mask/views/vrf_mask_SS.lib
+  SLICE_FAST_LIB = $(TOP_ROOT)/build/vrf_slice/views/vrf_slice_FF.lib
+  MASK_FAST_LIB = $(TOP_ROOT)/build/vrf_mask/views/vrf_mask_FF.lib
+endif
+export ADDITIONAL_LEFS += $(SLICE_LEF) $(MASK_LEF)
+export ADDITIONAL_LIBS += $(SLICE_SLOW_LIB) $(MASK_SLOW_LIB)
+
+# Synthesis
+#
+# The partitions are black boxes, taken from their Liberty, so none of their
+# RTL is read; vrf_sram belongs to the slice alone. The stations and the
+# crossbar keep their hierarchy, so the floorplan finds their cells by
+# instance name. The reader names each module after its instance.
+export VERILOG_FILES = $(filter-out %/vrf_sram.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))) \
+                       $(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_KEEP_MODULES = $(foreach station,u_entry u_middle u_exit,vrf_station$$huaihe_vrf.$(station)) \
+                            vrf_xbar$$huaihe_vrf.u_xbar
+export SDC_FILE = $(TOP_ROOT)/flow/constraints/huaihe_vrf.func.sdc
+# SDC_FILE sources these, so they count as synthesis inputs as it does.
+$(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/clock_period.txt: \
+	$(TOP_ROOT)/flow/constraints/common.sdc $(TOP_ROOT)/flow/constraints/huaihe_vrf.ports.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+# As in the partitions, ORFS's own ABC pass maps the whole netlist.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_SLOW_LIB) $(MASK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(MASK_FAST_LIB)
+
+# Floorplan
+#
+# floorplan.py sizes the outline and sites from the partitions' abstracts
+# and writes them to the plan folder.
+TOP_PLAN = $(TOP_BUILD)/plan
+-include $(TOP_PLAN)/floorplan.mk
+export TOP_PLAN_TCL = $(TOP_PLAN)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PLACE_DENSITY = 0.55
+# Timing-driven placement buffers nets while it places. Its buffers join no
+# region, and the placer parks them in the spine's free rows, so scheduler
+# paths ran out to the spine and back three times (-1.22 ns). Placement is
+# driven by wirelength, and repair buffers the placed wires.
+export GPL_TIMING_DRIVEN = 0
+# Routability mode inflated the crossbar's cells past what its region holds
+# and the placer diverged (GPL-0305), so congestion is judged at global
+# routing instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+export DONT_BUFFER_PORTS = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/after_global_place.tcl

@@ -102,7 +102,9 @@ covers it. Bench runs are named by their plusargs.
        flops and overfills the top.
      - serious
      - One 16:1 select between input and output registers.
-     - The top's own cell count at its first synthesis.
+     - The top's first synthesis: 21,157 cells of its own, 13,310 of them
+       in the one-rank crossbar. The top's planned size is corrected to
+       21,000.
    * - R13
      - With one feed point a bump, the top's IR drop exceeds its share.
      - serious

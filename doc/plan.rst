@@ -31,7 +31,7 @@ Levels
    * - top
      - ``huaihe_vrf``
      - one
-     - 13,000 own
+     - 21,000 own
      - M1-M7
      - issue, scheduler, completion, permute crossbar, load-bus stations,
        ring ends
@@ -54,7 +54,9 @@ The instances are ``u_slice0`` to ``u_slice3`` and ``u_mask``. The mask
 register count is the parameter ``MASK_REGS`` of ``vrf_mask`` (24 to 40,
 planned 32). The first synthesis gave far fewer cells than the 18,000 first planned at
 every count in the range, so ``MASK_REGS`` is 40, the count nearest that
-plan, and the planned size is corrected to 10,000. Mask
+plan, and the planned size is corrected to 10,000. The top's own logic came
+to 21,157 cells at its first synthesis, 13,310 of them in the crossbar, so
+its planned size is corrected from 13,000 to 21,000. Mask
 tags stay 6 bits wide.
 
 Clocks and modes

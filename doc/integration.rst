@@ -67,9 +67,9 @@ controller of the chip should keep the ring idle for four cycles after
 Scan
 ----
 
-There are 46 chains, each at most 600 flops, split by partition and clock
-domain: ``scan_in[7:0]``/``scan_out[7:0]`` in the top, ``[13:8]`` in the mask
-partition and eight for each slice from bit 14 on. The last chain of each
+There are 47 chains, each at most 600 flops, split by partition and clock
+domain: ``scan_in[7:0]``/``scan_out[7:0]`` in the top, ``[14:8]`` in the mask
+partition and eight for each slice from bit 15 on. The last chain of each
 group holds that level's ``ring_clk`` registers. In functional mode
 ``scan_en`` must be 0. Shift runs at 100 MHz on both clocks.
 

@@ -393,7 +393,7 @@ Scan
 
 In shift mode ``scan_en`` is 1 and both clocks run at 100 MHz. Chain *i*
 runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 are in the top,
-8 to 13 in the mask partition, 14 to 21 in slice 0, 22 to 29 in slice 1, 30
-to 37 in slice 2 and 38 to 45 in slice 3. The last chain of each group holds
+8 to 14 in the mask partition, 15 to 22 in slice 0, 23 to 30 in slice 1, 31
+to 38 in slice 2 and 39 to 46 in slice 3. The last chain of each group holds
 the ring-clock registers of that level. In functional mode ``scan_en`` must
 be 0.

@@ -253,7 +253,11 @@ clocked through ``vrf_cg``, a wrapper around ``ICGx1_ASAP7_75t_L`` with ``SE``
 on ``scan_en``. Synchronizers sit in ``vrf_sync`` and macros in ``vrf_sram``.
 Scan is muxed-D, with chains split by partition and clock domain, each at most
 600 flops. No chain ends on a synchronizer's first stage. Scan ports are
-declared in the RTL of every level and stitched in the layout.
+declared in the RTL of every level and stitched in the layout. The chain
+counts were fixed after the first synthesis: the top has seven chains on
+``clk`` and one on ``ring_clk``, each slice seven and one (2,809 and 80
+flops), and the mask partition six and one (3,029 and 55 flops, which five
+chains could not hold within 600), 47 in all.
 
 Floorplan
 ---------
@@ -389,8 +393,8 @@ Port                Dir    Description
 ``ring_out[3:0]``   out    ring nibble, registered
 ``ring_loaded``     out    the core copy of the control register is loaded
 ``scan_en``         in     scan enable
-``scan_in``         in     chain inputs (slice 8, mask 6)
-``scan_out``        out    chain outputs (slice 8, mask 6)
+``scan_in``         in     chain inputs (slice 8, mask 7)
+``scan_out``        out    chain outputs (slice 8, mask 7)
 ==================  =====  ===================================================
 
 ``vrf_slice``:

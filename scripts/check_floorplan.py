@@ -28,14 +28,14 @@ LEVELS = {
         "top_layer": "M5",
         "edges": [(r"^(be|cmp_in)\[", "E"), (r".", "W")],
         "macros": {},
-        "scan": 6,
+        "scan": 7,
     },
     "huaihe_vrf": {
         "top_layer": "M7",
         "edges": [(r"^ldi_", "S"), (r"^ldo_", "N"), (r".", "W")],
         "macros": {"vrf_slice": (4, None), "vrf_mask": (1, {"R0", "MX", "MY", "R180"})},
         "orient": {"u_slice0": "R0", "u_slice1": "MY", "u_slice2": "MX", "u_slice3": "R180"},
-        "scan": 46,
+        "scan": 47,
     },
 }
 

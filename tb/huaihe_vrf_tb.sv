@@ -75,8 +75,8 @@ module huaihe_vrf_tb;
     logic [511:0] ldo_data;
     logic [63:0]  ldo_side;
     logic         scan_en;
-    logic [45:0]  scan_in;
-    logic [45:0]  scan_out;
+    logic [46:0]  scan_in;
+    logic [46:0]  scan_out;
 
     huaihe_vrf dut (
         .clk        (clk),

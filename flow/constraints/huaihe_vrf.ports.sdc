@@ -28,18 +28,15 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 2000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# Scan chains: the top has 0 to 7, the mask partition 8 to 13 and the slices
-# 14 to 45, eight each. The last chain of each level holds its ring-clock
-# registers. In functional mode the scan flops check their scan inputs only
-# with scan_en high, so these delays time nothing there. Scan outputs are
-# timed in shift mode only.
-set scan_budget 2500
-set ring_chains {7 13 21 29 37 45}
+# Scan chains: the top has 0 to 7, the mask partition 8 to 14 and the slices
+# 15 to 46, eight each. The last chain of each level holds its ring-clock
+# registers. The mode files give the budgets.
+set ring_chains {7 14 22 30 38 46}
 set core_scan_in {}
 set core_scan_out {}
 set ring_scan_in {}
 set ring_scan_out {}
-for {set chain 0} {$chain < 46} {incr chain} {
+for {set chain 0} {$chain < 47} {incr chain} {
     if {$chain in $ring_chains} {
         lappend ring_scan_in "scan_in\[$chain\]"
         lappend ring_scan_out "scan_out\[$chain\]"
@@ -48,11 +45,6 @@ for {set chain 0} {$chain < 46} {incr chain} {
         lappend core_scan_out "scan_out\[$chain\]"
     }
 }
-
-set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_in]
-set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
 
 # resets
 #

@@ -18,9 +18,9 @@ module vrf_mask #(
     output logic        ring_loaded,
     input  logic        scan_en,
     // verilator lint_off UNUSEDSIGNAL
-    input  logic [5:0]  scan_in,
+    input  logic [6:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output logic [5:0]  scan_out,
+    output logic [6:0]  scan_out,
     input  logic        mk_valid,
     input  logic [5:0]  mk_op,
     input  logic [1:0]  mk_ew,

@@ -22,9 +22,9 @@ module huaihe_vrf (
     output logic [63:0]  ldo_side,
     input  logic         scan_en,
     // verilator lint_off UNUSEDSIGNAL
-    input  logic [45:0]  scan_in,
+    input  logic [46:0]  scan_in,
     // verilator lint_on UNUSEDSIGNAL
-    output logic [45:0]  scan_out
+    output logic [46:0]  scan_out
 );
 
     // resets
@@ -356,8 +356,8 @@ module huaihe_vrf (
         .ring_out      (ring_mask),
         .ring_loaded   (mask_loaded),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[13:8]),
-        .scan_out      (scan_out[13:8]),
+        .scan_in       (scan_in[14:8]),
+        .scan_out      (scan_out[14:8]),
         .mk_valid      (mk_valid),
         .mk_op         (mk_op),
         .mk_ew         (mk_ew),
@@ -383,8 +383,8 @@ module huaihe_vrf (
         .ring_out      (ring_slice0),
         .ring_loaded   (slice_loaded[0]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[21:14]),
-        .scan_out      (scan_out[21:14]),
+        .scan_in       (scan_in[22:15]),
+        .scan_out      (scan_out[22:15]),
         .slice_id      (2'd0),
         .rd_en         (rd_en[0]),
         .rd_row        (rd_row[0]),
@@ -422,8 +422,8 @@ module huaihe_vrf (
         .ring_out      (ring_slice1),
         .ring_loaded   (slice_loaded[1]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[29:22]),
-        .scan_out      (scan_out[29:22]),
+        .scan_in       (scan_in[30:23]),
+        .scan_out      (scan_out[30:23]),
         .slice_id      (2'd1),
         .rd_en         (rd_en[1]),
         .rd_row        (rd_row[1]),
@@ -461,8 +461,8 @@ module huaihe_vrf (
         .ring_out      (ring_slice3),
         .ring_loaded   (slice_loaded[3]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[45:38]),
-        .scan_out      (scan_out[45:38]),
+        .scan_in       (scan_in[46:39]),
+        .scan_out      (scan_out[46:39]),
         .slice_id      (2'd3),
         .rd_en         (rd_en[3]),
         .rd_row        (rd_row[3]),
@@ -500,8 +500,8 @@ module huaihe_vrf (
         .ring_out      (ring_slice2),
         .ring_loaded   (slice_loaded[2]),
         .scan_en       (scan_en),
-        .scan_in       (scan_in[37:30]),
-        .scan_out      (scan_out[37:30]),
+        .scan_in       (scan_in[38:31]),
+        .scan_out      (scan_out[38:31]),
         .slice_id      (2'd2),
         .rd_en         (rd_en[2]),
         .rd_row        (rd_row[2]),

@@ -22,8 +22,8 @@ module huaihe_vrf_fourstate_tb;
     logic [511:0] ldo_data;
     logic [63:0]  ldo_side;
     logic         scan_en = 1'b0;
-    logic [45:0]  scan_in = '0;
-    logic [45:0]  scan_out;
+    logic [46:0]  scan_in = '0;
+    logic [46:0]  scan_out;
     int           unknown = 0;
     int           checked = 0;
 

@@ -45,6 +45,7 @@ build/%/floorplan.tcl: build/$$*/reports/asap7/$$*/base/synth_stat.txt flow/scri
 	python3 flow/scripts/floorplan.py $* $< build/$*
 
 include flow/huaihe_vrf/top.mk
+include mk/scan.mk
 
 # Checks of every landing
 #

@@ -68,8 +68,7 @@ simulation, IR drop and RTL freeze.
 
 The project needs the `signoff` command (sign-off of every level), OpenROAD
 and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout and Python 3. `make` with no target lists nothing;
-the main targets are:
+Icarus Verilog, KLayout and Python 3. The main targets are:
 
 | Target | What it does |
 |---|---|
@@ -77,6 +76,7 @@ the main targets are:
 | `make vrf_slice-place`, `make vrf_mask-place`, `make huaihe_vrf-place` | a level through global and detailed placement in `build/<level>/` (the top needs the partitions' views, or `TOP_VIEWS=interim`) |
 | `make fourstate` | four-state reset simulation in Icarus: no control output unknown after reset |
 | `make lint` | Verilator lint of the whole RTL |
+| `make scan-shift-vrf_slice`, `-vrf_mask`, `-huaihe_vrf` | flush a pattern through every scan chain of a stitched database |
 
 The test command is:
 

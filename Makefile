@@ -1,6 +1,6 @@
-# Hardened partitions from RTL through placement. Each level runs in its own
-# ORFS work area, build/<level>/, and ORFS restarts a level from the first
-# stage whose inputs changed.
+# Hardened partitions from RTL to GDS, views and sign-off. Each level runs in
+# its own ORFS work area, build/<level>/, and ORFS restarts a level from the
+# first stage whose inputs changed.
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must point at OpenROAD-flow-scripts' flow folder)
@@ -20,14 +20,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$* \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place
-.PHONY: $(LEVELS:%=%-synth) $(LEVELS:%=%-floorplan) $(LEVELS:%=%-place)
+STAGES = synth floorplan place cts route gds views
+.PHONY: all $(STAGES) $(foreach stage,$(STAGES) signoff,$(LEVELS:%=%-$(stage)))
 
 all: place
 
-synth: $(LEVELS:%=%-synth)
-floorplan: $(LEVELS:%=%-floorplan)
-place: $(LEVELS:%=%-place)
+$(foreach stage,$(STAGES),$(eval $(stage): $(LEVELS:%=%-$(stage))))
 
 $(LEVELS:%=%-synth): %-synth:
 	$(ORFS) synth
@@ -38,6 +36,32 @@ $(LEVELS:%=%-floorplan): %-floorplan: %-synth
 
 $(LEVELS:%=%-place): %-place: %-floorplan
 	$(ORFS) place
+
+$(LEVELS:%=%-cts): %-cts: %-place
+	$(ORFS) cts
+
+# Global routing runs on its own first, so that its congestion and slack
+# can be judged before the detailed router, which takes eight threads.
+$(LEVELS:%=%-route): %-route: %-cts
+	$(ORFS) grt
+	$(ORFS) NUM_CORES=8 route
+
+$(LEVELS:%=%-gds): %-gds: %-route
+	$(ORFS) finish
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/scripts/layout_picture.tcl \
+		RUN_LOG_NAME_STEM=6_picture PICTURE=build/$*/$*.png
+
+# Abstract and timing views for the top. Each corner has a session of its
+# own, since with several corners loaded every view would get the slow
+# corner's clock-to-output.
+$(LEVELS:%=%-views): %-views: %-gds
+	for corner in SS TT FF; do \
+		$(ORFS) run RUN_SCRIPT=flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views_$$corner \
+			VIEW_CORNER=$$corner || exit 1; \
+	done
+
+$(LEVELS:%=%-signoff): %-signoff: %-views
+	$(SIGNOFF) run signoff/$*.toml -j 8 --out build/signoff/$*
 
 # outline, macros and pins from the synthesized area
 .SECONDEXPANSION:

@@ -72,3 +72,10 @@ input_ns = [0.0, 2.5]
 name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# In functional mode a scan output still follows the last flop of its chain,
+# and has the budget of a control output to the west strip.
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.55]

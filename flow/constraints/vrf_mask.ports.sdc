@@ -39,14 +39,3 @@ set_input_delay {*}$ring -max $ring_budget $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max $ring_budget [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
-
-# Scan inputs, the last chain holding the ring-clock registers. In
-# functional mode the scan flops check their scan inputs only with scan_en
-# high, so these delays time nothing there. Scan outputs are timed in shift
-# mode only.
-set scan_budget 2500
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]}]
-set_input_delay {*}$core -max $scan_budget $core_scan_in
-set_input_delay {*}$core -min 0 $core_scan_in
-set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[5]}]
-set_input_delay {*}$ring -min 0 [get_ports {scan_in[5]}]

@@ -14,7 +14,13 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 source flow/constraints/vrf_slice.ports.sdc
 
-# scan outputs, the last chain on ring_clk
+# scan ports, chain 7 on ring_clk
+set scan_budget 2500
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[7]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_output_delay {*}$core -max $scan_budget $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out

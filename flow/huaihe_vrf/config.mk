@@ -41,7 +41,7 @@ export VERILOG_FILES = $(filter-out %/vrf_sram.sv,$(sort $(wildcard $(TOP_ROOT)/
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_KEEP_MODULES = $(foreach station,u_entry u_middle u_exit,vrf_station$$huaihe_vrf.$(station)) \
                             vrf_xbar$$huaihe_vrf.u_xbar
-export SDC_FILE = $(TOP_ROOT)/flow/constraints/huaihe_vrf.func.sdc
+export SDC_FILE = $(TOP_ROOT)/flow/constraints/huaihe_vrf.flow.sdc
 # SDC_FILE sources these, so they count as synthesis inputs as it does.
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/clock_period.txt: \
 	$(TOP_ROOT)/flow/constraints/common.sdc $(TOP_ROOT)/flow/constraints/huaihe_vrf.ports.sdc
@@ -59,10 +59,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB) $(MASK_FAST_LIB)
 # Floorplan
 #
 # floorplan.py sizes the outline and sites from the partitions' abstracts
-# and writes them to the plan folder.
+# and writes them to the plan folder. The flops become scan flops before
+# the placement regions take them by name.
 TOP_PLAN = $(TOP_BUILD)/plan
 -include $(TOP_PLAN)/floorplan.mk
 export TOP_PLAN_TCL = $(TOP_PLAN)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
@@ -87,3 +89,39 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/after_global_place.tcl
+
+# Scan chains of the top's own flops, stitched ahead of pin placement so
+# that each scan port lands near its chain's end. Chains 0 to 6 are on clk
+# and chain 7 on ring_clk.
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export SCAN_CHAINS = clk 7 ring_clk 1
+export SCAN_CHAIN_FILE = $(TOP_BUILD)/scan/chains.json
+
+# Clock tree
+#
+# LVT buffers only, as in the partitions. Timing repair waits for
+# cts_post.tcl, which reads the constraints again once the tree sets the
+# port budgets' reference.
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 15
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/before_global_route.tcl
+
+# Finishing
+#
+# The partitions' layouts go into the top's GDS. The register-file macro
+# has no layout of its own in the kit, nor have the interim partitions.
+ifeq ($(TOP_VIEWS),interim)
+  export GDS_ALLOW_EMPTY = vrf_slice|vrf_mask|fakeregfile_32x46
+else
+  export ADDITIONAL_GDS = $(TOP_ROOT)/build/vrf_slice/results/asap7/vrf_slice/base/6_final.gds \
+                          $(TOP_ROOT)/build/vrf_mask/results/asap7/vrf_mask/base/6_final.gds
+  export GDS_ALLOW_EMPTY = fakeregfile_32x46
+endif
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/before_final_report.tcl

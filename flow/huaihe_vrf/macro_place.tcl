@@ -136,10 +136,219 @@ set height [expr { $area / $station_density / $spine_width }]
 set y1 [expr { $die_y1 - $port_band }]
 make_region bus_exit $members [list $spine_x0 [expr { $y1 - $height }] $spine_x1 $y1]
 
+# The crossbar and the middle station serve the four slices around the die
+# centre, so they are split into four quarters of the spine's centre, each
+# beside its slice's spine-side pins. A cell goes to the slice whose pins
+# its register takes data from or drives, and a gate to the slice of the
+# registers that it feeds. The crossbar's inputs then cross the centre
+# once each, on their way to the other quarters. Placed as one block, its
+# select logic spread over the whole centre, and global routing needed
+# some 2,100 vertical tracks across it against about 1,500 (the bus and the
+# crossbar's inputs alone take about 1,100).
+proc is_register { inst } {
+  return [string match {SDF*} [[$inst getMaster] getName]]
+}
+
+# The slice pin that a net reaches through buffers and inverters only
+proc slice_on_net { net direction } {
+  set seen {}
+  while { $net != "NULL" && [lsearch -exact $seen $net] < 0 } {
+    lappend seen $net
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getName] == "vrf_slice" } {
+        return [$inst getName]
+      }
+      if { [regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+        if { $direction == "forward" && [$iterm isInputSignal] } {
+          set next [[$inst findITerm Y] getNet]
+        } elseif { $direction == "backward" && [$iterm isOutputSignal] } {
+          set next [[$inst findITerm A] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+# Synthesis buffered the fan-out of every crossbar input to its 16 result
+# elements before anything was placed, so each buffer of a tree reached
+# all four quarters and the centre held about 2.6 vertical nets for each
+# input. The buffers go, and placement repair buffers the placed nets.
+set buffers {}
+foreach inst [$block getInsts] {
+  if { [string match {u_xbar/*} [$inst getName]] && [string match {BUF*} [[$inst getMaster] getName]] } {
+    lappend buffers [sta::find_instance [$inst getName]]
+  }
+}
+if { [llength $buffers] } {
+  remove_buffers {*}$buffers
+}
+
 lassign [region_cells {u_middle u_xbar}] members area
-set height [expr { $area / $crossbar_density / $spine_width }]
-make_region spine_centre $members [list $spine_x0 [expr { $centre_y - $height / 2 }] \
-  $spine_x1 [expr { $centre_y + $height / 2 }]]
+set slice_of [dict create]
+foreach inst $members {
+  if { ![is_register $inst] } {
+    continue
+  }
+  set slice [slice_on_net [[$inst findITerm D] getNet] backward]
+  if { $slice == "" } {
+    set slice [slice_on_net [[$inst findITerm QN] getNet] forward]
+  }
+  if { $slice != "" } {
+    dict set slice_of $inst $slice
+  }
+}
+
+# Gates take the slice of the registers in their fan-out, found by walking
+# back from each register's data input; a gate that feeds two slices keeps
+# none.
+set in_centre [dict create]
+foreach inst $members {
+  dict set in_centre $inst 1
+}
+set shared [dict create]
+dict for {register slice} $slice_of {
+  set frontier [list [$register findITerm D]]
+  while { [llength $frontier] } {
+    set pin [lindex $frontier end]
+    set frontier [lrange $frontier 0 end-1]
+    set net [$pin getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" } {
+      continue
+    }
+    set gate [$driver getInst]
+    if { ![dict exists $in_centre $gate] || [is_register $gate] || [dict exists $shared $gate] } {
+      continue
+    }
+    if { [dict exists $slice_of $gate] } {
+      if { [dict get $slice_of $gate] != $slice } {
+        dict unset slice_of $gate
+        dict set shared $gate 1
+      }
+      continue
+    }
+    dict set slice_of $gate $slice
+    foreach input [$gate getITerms] {
+      if { [$input isInputSignal] } {
+        lappend frontier $input
+      }
+    }
+  }
+}
+
+# A buffer or an inverter goes with the cell that drives it, such as the
+# fan-out tree of a crossbar input or the inverter after a result register.
+foreach inst $members {
+  if { [dict exists $slice_of $inst] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
+    continue
+  }
+  set driver $inst
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [[$driver findITerm A] getNet]
+    set output [expr { $net == "NULL" ? "NULL" : [$net getFirstOutput] }]
+    if { $output == "NULL" } {
+      break
+    }
+    set driver [$output getInst]
+    if { [dict exists $slice_of $driver] || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]] } {
+      break
+    }
+  }
+  if { [dict exists $slice_of $driver] } {
+    dict set slice_of $inst [dict get $slice_of $driver]
+  }
+}
+
+# A net that leaves its quarter gets a buffer in each other quarter that it
+# reaches, which drives that quarter's loads. Each crossbar input then
+# crosses the centre once. Left to placement repair, its buffer tree
+# crossed it twice on average.
+set fanout_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set fanout_buffers 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if { $driver == "NULL" || ![dict exists $slice_of [$driver getInst]] } {
+    continue
+  }
+  set home [dict get $slice_of [$driver getInst]]
+  set away [dict create]
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if { [$iterm isInputSignal] && [dict exists $slice_of $load] && [dict get $slice_of $load] != $home } {
+      dict lappend away [dict get $slice_of $load] $iterm
+    }
+  }
+  dict for {slice pins} $away {
+    if { [llength $pins] < 2 } {
+      continue
+    }
+    incr fanout_buffers
+    set buffer [odb::dbInst_create $block $fanout_master "u_xbar/fanout_$fanout_buffers"]
+    set branch [odb::dbNet_create $block "u_xbar/fanout_net_$fanout_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $branch
+    }
+    dict set slice_of $buffer $slice
+    lappend members $buffer
+  }
+}
+puts "spine centre: $fanout_buffers buffers for loads in other quarters"
+
+# Cells that serve no single slice, the clock gates and the sideband among
+# them, join the quarter with the least area.
+set dbu [$block getDbUnitsPerMicron]
+set quarters [dict create]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  dict set quarters $name [list {} 0.0]
+}
+set rest {}
+foreach inst $members {
+  if { [dict exists $slice_of $inst] } {
+    set name [dict get $slice_of $inst]
+    lassign [dict get $quarters $name] cells cell_area
+    set master [$inst getMaster]
+    dict set quarters $name [list [lappend cells $inst] \
+      [expr { $cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]]
+  } else {
+    lappend rest $inst
+  }
+}
+foreach inst $rest {
+  set least ""
+  dict for {name quarter} $quarters {
+    if { $least == "" || [lindex $quarter 1] < [lindex [dict get $quarters $least] 1] } {
+      set least $name
+    }
+  }
+  lassign [dict get $quarters $least] cells cell_area
+  set master [$inst getMaster]
+  dict set quarters $least [list [lappend cells $inst] \
+    [expr { $cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]]
+}
+puts "spine centre: [llength $rest] of [llength $members] cells serve no single slice"
+
+set spine_middle [expr { ($spine_x0 + $spine_x1) / 2.0 }]
+dict for {name quarter} $quarters {
+  lassign $quarter cells cell_area
+  set height [expr { $cell_area / $crossbar_density / ($spine_width / 2) }]
+  set west [expr { [edge $name xMax] <= $spine_x0 + 1.0 }]
+  set north [expr { [edge $name yMin] >= $centre_y }]
+  set x0 [expr { $west ? $spine_x0 : $spine_middle }]
+  set x1 [expr { $west ? $spine_middle : $spine_x1 }]
+  set y0 [expr { $north ? $centre_y : $centre_y - $height }]
+  set y1 [expr { $north ? $centre_y + $height : $centre_y }]
+  make_region "centre_[string range $name 2 end]" $cells [list $x0 $y0 $x1 $y1]
+}
 
 # The global placer sees a partition inside a region only when the partition
 # belongs to the region's group, so u_mask joins the west column's.

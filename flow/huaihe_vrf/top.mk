@@ -1,4 +1,4 @@
-# huaihe_vrf top level: synthesis, floorplan and placement
+# huaihe_vrf top level from synthesis to GDS
 
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 TOP_WORK := $(abspath $(TOP_DIR)/../../build/huaihe_vrf)
@@ -36,6 +36,7 @@ $(TOP_INTERIM)/%.lef $(TOP_INTERIM)/%_slow.lib $(TOP_INTERIM)/%_fast.lib &: $$(T
 		$(if $(wildcard build/$*/floorplan.mk),--outline build/$*/floorplan.mk) --out $(TOP_INTERIM)
 
 .PHONY: huaihe_vrf-views huaihe_vrf-synth huaihe_vrf-floorplan huaihe_vrf-place huaihe_vrf-report
+.PHONY: huaihe_vrf-cts huaihe_vrf-grt huaihe_vrf-route huaihe_vrf-gds
 
 ifeq ($(TOP_VIEWS),interim)
 huaihe_vrf-views: $(TOP_INTERIM)/vrf_slice.lef $(TOP_INTERIM)/vrf_mask.lef
@@ -54,11 +55,27 @@ huaihe_vrf-synth: huaihe_vrf-views
 # The flow does not see the plan or the hooks, so a change to either
 # starts the stage again.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/plan/floorplan.tcl \
-		$(TOP_DIR)/config.mk $(TOP_DIR)/macro_place.tcl $(TOP_DIR)/pdn.tcl
+		$(TOP_DIR)/config.mk $(TOP_DIR)/macro_place.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/scan_replace.tcl
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/after_global_place.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/after_global_place.tcl \
+		$(TOP_DIR)/scan_stitch.tcl
 	$(TOP_ORFS) do-place
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/cts_post.tcl \
+		flow/constraints/huaihe_vrf.flow.sdc flow/constraints/huaihe_vrf.ports.sdc
+	$(TOP_ORFS) do-cts
+
+# Global routing runs on its own, so that its congestion and slack can be
+# judged before the detailed router, which takes eight threads.
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/before_global_route.tcl
+	$(TOP_ORFS) do-grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/before_final_report.tcl
+	$(TOP_ORFS) do-finish do-gds
 
 huaihe_vrf-floorplan: huaihe_vrf-synth
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/2_floorplan.odb
@@ -66,7 +83,43 @@ huaihe_vrf-floorplan: huaihe_vrf-synth
 huaihe_vrf-place: huaihe_vrf-floorplan
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/3_place.odb
 
+huaihe_vrf-cts: huaihe_vrf-place
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/4_cts.odb
+
+huaihe_vrf-grt: huaihe_vrf-cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/5_1_grt.odb
+
+huaihe_vrf-route: huaihe_vrf-grt
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/5_route.odb
+
+# GDS and a picture of the routed top
+huaihe_vrf-gds: huaihe_vrf-route
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(TOP_RESULTS)/6_final.gds
+	ODB=$(TOP_RESULTS)/6_final.odb PNG=$(TOP_WORK)/huaihe_vrf_routed.png WIDTH=1600 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl
+
 # Timing, area and a picture of the placed top
 huaihe_vrf-report: huaihe_vrf-place
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/report.tcl \
 		RUN_LOG_NAME_STEM=3_report_top
+
+# Flat timing of the top with both partitions, one session for each mode
+# and corner. The kit has one set of extraction rules, so SS and FF read
+# the same parasitics.
+TOP_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK)
+flat_libs = $(shell $(TOP_PRINT) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p') \
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib
+FLAT_LIBS_SS = $(call flat_libs,WC_NLDM_LIB_FILES)
+FLAT_LIBS_FF = $(call flat_libs,BC_NLDM_LIB_FILES)
+
+.PHONY: huaihe_vrf-flat-timing
+huaihe_vrf-flat-timing:
+	@mkdir -p build/flat_timing; status=0; \
+	for run in func:SS shift:SS func:FF shift:FF; do \
+		mode=$${run%:*}; corner=$${run#*:}; libs="$(FLAT_LIBS_SS)"; \
+		if [ $$corner = FF ]; then libs="$(FLAT_LIBS_FF)"; fi; \
+		MODE=$$mode CORNER=$$corner LIBS="$$libs" sta -no_init -exit scripts/flat_timing.tcl \
+			> build/flat_timing/$$mode-$$corner.log 2>&1 || status=1; \
+		grep "^flat_timing: .*\(WNS\|boundaries\|PASS\|FAIL\)" build/flat_timing/$$mode-$$corner.log; \
+	done; \
+	exit $$status

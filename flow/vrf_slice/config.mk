@@ -1,4 +1,4 @@
-# vrf_slice partition, from RTL through placement
+# vrf_slice partition
 
 export PLATFORM = asap7
 export DESIGN_NAME = vrf_slice
@@ -8,7 +8,7 @@ export NUM_CORES = 4
 # synthesis
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
-export SDC_FILE = flow/constraints/vrf_slice.func.sdc
+export SDC_FILE = flow/constraints/vrf_slice.flow.sdc
 # SDC_FILE sources these, so they count as synthesis inputs as it does.
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/clock_period.txt: \
 	flow/constraints/common.sdc flow/constraints/vrf_slice.ports.sdc
@@ -38,6 +38,39 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PDN_TCL = flow/scripts/slice_pdn.tcl
 
-# placement
+# scan flops in place of plain ones
+export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
+
+# placement, with the scan chains stitched ahead of pin placement
 export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk 7 ring_clk 1
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan/chains.json
 export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
+
+# clock tree
+#
+# LVT buffers, and no non-default rule on the trunks: with double spacing
+# the global router took the gated branches' trunks on long detours, which
+# spread the flops' latencies over 100 ps and left leaf slews at 180 ps.
+# Timing repair waits for cts_post.tcl, which reads the constraints again
+# once the tree sets the port budgets' reference.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC = $(SDC_FILE)
+export SETUP_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
+
+# The flow does not see its hooks, so a changed hook reruns its stage.
+LEVEL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+$(LEVEL_RESULTS)/2_1_floorplan.odb: flow/scripts/scan_replace.tcl
+$(LEVEL_RESULTS)/3_1_place_gp_skip_io.odb: flow/scripts/scan_stitch.tcl
+$(LEVEL_RESULTS)/4_1_cts.odb: flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl $(LEVEL_SDC)
+
+# views for the top, one corner a session
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export VIEW_SDC = flow/constraints/vrf_slice.views.sdc
+export VIEW_DIR = $(WORK_HOME)/views

@@ -1,0 +1,32 @@
+# huaihe_vrf, implementation constraints for both modes
+
+create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name ring_clk -period 5000 [get_ports ring_clk]
+
+source flow/constraints/common.sdc
+
+source flow/constraints/huaihe_vrf.ports.sdc
+
+# scan
+#
+# Unlike the sign-off modes, scan_en is left free, so the flow times every
+# shift path beside the functional ones and repairs its hold. Shift paths
+# then have the functional period for setup, which costs nothing on a hop
+# from one flop to the next. The scan inputs get the budget of the issue
+# link on the same edge, because the shift budget is longer than this
+# period. Scan outputs are bounded to the cycle as in functional mode.
+set scan_budget 500
+set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_in]
+set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$ring -max 0 [get_ports $ring_scan_out]
+set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
+
+# scan_en changes only between shift and capture, with the clocks slow, and
+# both sign-off modes hold it constant. Its own paths into some 4,000 SE pins
+# are left out, or the flow would pad them with hold buffers.
+set_input_delay {*}$core 0 [get_ports scan_en]
+set_false_path -from [get_ports scan_en]

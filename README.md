@@ -16,8 +16,9 @@ mask partition (`vrf_mask`).
 
 The design is **not signed off**. This checkout holds the RTL, the
 testbench, the constraints and the flow through detailed placement of every
-level; the clock trees, routing, GDS and the full sign-off run are the next
-work.
+level. Scan insertion, clock trees, routing and the partitions' views are in
+the flow, but no level has a final routed database yet, so there is no GDS,
+no hand-off view and no full sign-off run; these are the next work.
 
 ## Targets and results
 
@@ -42,14 +43,17 @@ timing figures are estimates; the register-file macro has a typical-only view.
 | Routing layers | slice M1-M6, mask M1-M5, top M1-M7 | set in the flows; not routed yet | |
 | Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | not run | |
 | Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | mutants-2, abffa0b |
+| Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, shifted clean; mask had 605-606 with five chains, now seven | scan-1 |
 | Coverage | 90% of lines and branches | passed | CI |
 
 What is closed: the specification, the review table, the whole RTL at full
 size, the self-checking bench with its reference model, constraints for both
-modes at every level, and placement of every level within 5% of the period.
-What is open: scan stitching, clock trees, routing, GDS and the hand-off
-views, the full sign-off run of every level, flat timing, the scan shift
-simulation, IR drop and RTL freeze.
+modes at every level, placement of every level within 5% of the period, the
+four-state reset check, and the scan shift simulation of the slice (see
+`runs/scan-chains.rst`). What is open: the shift simulation of the mask
+partition with its seven chains and of the top, routed databases, GDS and
+the hand-off views, the full sign-off run of every level with its pending
+list, flat timing, hold, IR drop and RTL freeze.
 
 ## Layout of the repository
 

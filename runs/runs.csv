@@ -11,5 +11,5 @@ place-b,huaihe_vrf,global placement (diverged GPL-0305),,,,,,,,10b41b5,top-place
 place-c,huaihe_vrf,detailed placement,-1.242,-125.980,,,,,,10b41b5,top-placement.rst
 place-d,huaihe_vrf,detailed placement,-1.222,-143.138,,,,,,10b41b5,top-placement.rst
 place-1,huaihe_vrf,detailed placement,0.0648,0,,,,23665,62842,10b41b5,top-placement.rst
-scan-1,vrf_slice,scan shift on placed database,,,,,,,,e6fb39b,scan-chains.rst
-scan-1,vrf_mask,scan shift on placed database (failed: chains over 600),,,,,,,,e6fb39b,scan-chains.rst
+scan-1,vrf_slice,scan shift on placed database,,,,,,,,a39c121,scan-chains.rst
+scan-1,vrf_mask,scan shift on placed database (failed: chains over 600),,,,,,,,a39c121,scan-chains.rst

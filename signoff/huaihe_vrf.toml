@@ -74,3 +74,10 @@ input_ns = [0.0, 2.5]
 name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
+
+# In functional mode a scan output only follows the last register of its
+# chain; it gets the budget of the other west-edge outputs.
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.45]

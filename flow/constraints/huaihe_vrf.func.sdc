@@ -14,14 +14,14 @@ source flow/constraints/huaihe_vrf.ports.sdc
 #
 # With scan_en low the scan inputs reach no timing check, so their shift
 # budget times nothing here. A scan output still follows the last register
-# of its chain. It carries no functional data, so it is only bounded to the
-# cycle (no output delay) to leave no endpoint unconstrained.
+# of its chain. It carries no functional data, so it gets the budget of the
+# other west-edge outputs, which leaves no endpoint unconstrained.
 set scan_budget 2500
 set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_output_delay {*}$ring -max 0 [get_ports $ring_scan_out]
+set_output_delay {*}$ring -max 2000 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]

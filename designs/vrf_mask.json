@@ -68,7 +68,7 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/vrf_model.py",
-  "macros": [],
+  "macros": ["fakeregfile_32x46"],
   "platform": "asap7",
   "flow": {
     "config": "flow/vrf_mask/config.mk",

@@ -15,6 +15,13 @@ sdc = ["flow/constraints/vrf_mask.func.sdc"]
 name = "shift"
 sdc = ["flow/constraints/vrf_mask.shift.sdc"]
 
+# The bench builds the whole cluster, whose slices hold the register-file
+# macro. The kit's model ORs writes and ignores the mask; ours writes masked
+# columns.
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -53,6 +60,7 @@ output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = ["scan_in"]
+modes = ["shift"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
@@ -60,9 +68,27 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
 
-# In functional mode a scan output still follows the last flop of its chain,
-# and has the budget of a control output to the west strip.
+# The scan flops' Liberty checks SI whatever SE holds, and a scan output
+# follows the last flop of its chain, so in functional mode the scan ports
+# have the budget of a port to the west strip.
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.3]
+
+# configuration ring handshakes (vrf_cdc_word)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ctrl_cdc.ack", "u_ring.u_ctrl_cdc.req", "u_ring.u_stat_cdc.ack", "u_ring.u_stat_cdc.req"]
+reason = "toggle request and acknowledge of a handshake, each taken through the two flops of vrf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ctrl_cdc.hold", "u_ring.u_stat_cdc.hold"]
+to = ["u_ring.u_ctrl_cdc.dst_data", "u_ring.u_stat_cdc.dst_data"]
+reason = "word held by the source until acknowledged, captured only on an edge of the synchronized request"

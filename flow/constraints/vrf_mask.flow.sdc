@@ -5,6 +5,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 source flow/constraints/common.sdc
 
+# Repair splits every net of more than 24 loads. Without a limit the scan
+# enable tree kept leaves of 75 flops, whose routed slew passed 320 ps.
+set_max_fanout 24 [current_design]
+
 source flow/constraints/vrf_mask.ports.sdc
 
 # scan

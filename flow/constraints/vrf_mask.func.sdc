@@ -12,14 +12,13 @@ source flow/constraints/vrf_mask.ports.sdc
 
 # scan ports, chain 6 on ring_clk
 #
-# With scan_en low the scan inputs reach no timing check, so their shift
-# budget times nothing here. Each scan output still follows the last register
-# of its chain, and gets the budget of an output to the west strip.
-set scan_budget 2500
+# The scan flops' Liberty checks SI whatever SE holds, so the scan inputs are
+# timed in this mode too, and each scan output still follows the last flop of
+# its chain. Both get the budget of a port to the west strip.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay {*}$core -max $scan_budget $core_scan_in
+set_input_delay {*}$core -max $near $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_input_delay {*}$ring -max $scan_budget [get_ports {scan_in[6]}]
+set_input_delay {*}$ring -max $near [get_ports {scan_in[6]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$core -max $near $core_scan_out

@@ -5,6 +5,10 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 source flow/constraints/common.sdc
 
+# Repair splits every net of more than 24 loads. Without a limit the scan
+# enable tree kept leaves of 75 flops, whose routed slew passed 320 ps.
+set_max_fanout 24 [current_design]
+
 # The register-file macro has a typical view only, so it takes a 10% derate.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]

@@ -221,10 +221,18 @@ def mask_plan(cells_um2, macros):
     if macros:
         sys.exit("floorplan.py: the mask partition has no macros, found %d" % macros)
 
+    # The height steps by 2.16 um, which is 2.6% of the core, so each side
+    # is rounded either way and the pair nearest the target utilization wins.
     step = lcm(row_h, track_pitch)
+    width_step = lcm(site_w, track_pitch)
     core_um2 = cells_um2 / UTILIZATION
-    core_w = round_up(nm(math.sqrt(core_um2 / MASK_ASPECT)), lcm(site_w, track_pitch))
-    core_h = round_up(int(core_um2 * 1e6 / core_w), step)
+    width = nm(math.sqrt(core_um2 / MASK_ASPECT))
+    pairs = []
+    for core_w in (round_down(width, width_step), round_up(width, width_step)):
+        height = int(core_um2 * 1e6 / core_w)
+        for core_h in (round_down(height, step), round_up(height, step)):
+            pairs.append((abs(cells_um2 * 1e6 / (core_w * core_h) - UTILIZATION), core_w, core_h))
+    _, core_w, core_h = min(pairs)
     y0 = CORE_MARGIN_NM
     mouth_h = round_up(int(core_h * MOUTH_PIN_SHARE), row_h)
     mouth_from = y0 + round_down((core_h - mouth_h) // 2, row_h)

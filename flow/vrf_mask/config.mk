@@ -42,6 +42,10 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk 6 ring_clk 1
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan/chains.json
 export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
+# Repair keeps 15% of the slew and capacitance limits in hand for the
+# difference between its estimates and the routed wires.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # clock tree
 #

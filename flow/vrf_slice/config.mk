@@ -47,6 +47,11 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk 7 ring_clk 1
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan/chains.json
 export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
+# Repair keeps part of the slew and capacitance limits in hand for the
+# difference between its estimates and the routed wires. Routing across the
+# macro columns lengthened some nets by a fifth, hence 25% of the slew limit.
+export SLEW_MARGIN = 25
+export CAP_MARGIN = 15
 
 # clock tree
 #
@@ -55,14 +60,22 @@ export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
 # spread the flops' latencies over 100 ps and left leaf slews at 180 ps.
 # Timing repair waits for cts_post.tcl, which reads the constraints again
 # once the tree sets the port budgets' reference.
+# Leaf clusters stay within 15 um: the registers span the datapath, and a
+# leaf that spread over 20 um gave its flops 62 ps of clock slew.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-sink_clustering_max_diameter 15 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 20
+# Setup lost 35 ps between global routing and the extracted layout, so
+# repair aims 40 ps above zero.
+export SETUP_SLACK_MARGIN = 40
 export HOLD_SLACK_MARGIN = 10
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/slice_grt.tcl
 
 # The flow does not see its hooks, so a changed hook reruns its stage.
 LEVEL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base

@@ -266,7 +266,8 @@ then initialized, and ``iss_ready`` is first high in cycle *k+41*, so the
 first op can be accepted in cycle *k+41*. This holds when ``ring_clk`` runs
 and ``ring_rst_n`` has been high for at least eight ring cycles; otherwise
 ``iss_ready`` rises at the first edge at which every control copy has been
-loaded. A core reset leaves the ring's registers as they are, and the cluster
+loaded, so with ``ring_clk`` stopped ``iss_ready`` stays low until the
+clock runs again. A core reset leaves the ring's registers as they are, and the cluster
 reloads its copies of them before ``iss_ready`` rises. The load-return bus
 passes words through the whole reset.
 
@@ -340,7 +341,10 @@ register *t* that enables byte *b* stores that byte with its parity bit
 inverted, so every later op that reads the byte from the SRAM is killed, until
 another write of the byte. An injection fires once. Another ring write to the
 control register arms it again. After a core reset an injection that was
-armed before the reset is not armed.
+armed before the reset is not armed. Whether a ring write that reaches the
+slice while the core is in reset, or before ``iss_ready`` first rises after
+it, arms an injection is not defined, so software arms injections only while
+the cluster runs.
 
 Requests that meet
 ------------------

@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from vrf_model import (  # noqa: E402
     MASK64, VADD, VSUB, VAND, VOR, VXOR, VMIN, VMAX, VMINU, VMAXU, VADDI, VMV, VSPLAT, VSEL,
     VSLL, VSRL, VSRA, VSLLI, VSRLI, VSRAI, VCMPEQ, VCMPNE, VCMPLT, VCMPLTU, VPERM, MOR, MXOR,
-    MPOP, MFF, BINARY, COMPARES, MASK_LOGIC, Cluster, Scheduler, Uop, elements, join,
+    MPOP, MFF, MREGS, BINARY, COMPARES, MASK_LOGIC, Cluster, Scheduler, Uop, elements, join,
 )
 
 GENERATOR = "model/gen_cases.py"
@@ -25,11 +25,12 @@ GENERATOR = "model/gen_cases.py"
 # micro-op. Bus word: argument = tag; payload = seed, cycle after the last idle or
 # reset for a scheduled word, and index of its data in the _words file. Ring packet:
 # argument = write, register, node; payload = anchor cycle after a ring reset (or the
-# number of nibbles sent of a packet cut short), data.
+# number of nibbles sent of a packet cut short), data. Ring clock: argument = 1 to run,
+# 0 to stop; with F_FROM_RELEASE the gap counts from the last core reset's release.
 # Idle waits until every op has completed and the ring is quiet.
 
 # Command kinds
-END, OP, LOAD, RING, IDLE, CORE_RESET, RING_RESET, GAP, MEASURE = range(9)
+END, OP, LOAD, RING, IDLE, CORE_RESET, RING_RESET, GAP, MEASURE, RING_CLOCK = range(10)
 
 # Op flags
 F_STRICT = 1 << 0
@@ -53,6 +54,7 @@ F_ANCHOR = 1 << 2
 F_SETTLE = 1 << 3
 F_CUT = 1 << 4
 F_FILL = 1 << 0
+F_FROM_RELEASE = 1 << 0
 
 # Registers kept for read-back
 SPARES = list(range(120, 128))
@@ -280,6 +282,10 @@ class Program:
         for node in nodes:
             self.ring(node, reg=1)
         self.idle()
+
+    def ring_clock(self, run, gap=0, from_release=False):
+        self.emit(RING_CLOCK, gap, F_FROM_RELEASE if from_release else 0, arg=int(run),
+                  note=f"ring clock {'runs' if run else 'stops'} gap={gap} from_release={from_release}")
 
     def gap_check(self, cycles):
         self.emit(GAP, 0, 1 if cycles is not None else 0, arg=cycles or 0, note=f"gap check {cycles}")
@@ -583,6 +589,57 @@ def find_first_sweep(prog, pool, masks):
                 prog.op(MFF, ew=ew, msrc=mask)
                 prog.op(MPOP, ew=ew, msrc=mask)
         prog.idle()
+
+
+def mask_file_sweep(prog, holders):
+    """Every mask register gets a value with a population count of its own, ops that name
+    the tag as mdst without writing a mask follow, and each register is then read on both
+    mask read ports: msrc of MPOP and MFF, and vs1[5:0] of an MOR with an empty mask."""
+    rng = prog.rng
+    tags = list(range(MREGS))
+    rng.shuffle(tags)
+    values = {}
+    for m in tags:
+        positions = rng.sample(range(64), 9 + m)
+        values[m] = sum(1 << b for b in positions)
+    holders = [r for r in holders if r & 3 != ZERO_REG & 3]
+    for start in range(0, len(tags), 10):
+        batch = tags[start:start + 10]
+        prog.op(VSPLAT, ew=0, vd=ZERO_REG, imm=0)
+        loaded = []
+        for reg, m in zip(rng.sample(holders, len(batch)), batch):
+            prog.load(reg, pattern(values[m]))
+            loaded.append((reg, m, prog.time))
+        for reg, m, e in loaded:
+            prog.op(VCMPNE, at=max(prog.time + 1, e + 11), ew=0, vs1=reg, vs2=ZERO_REG, mdst=m)
+        prog.idle()
+
+    # Tags named by ops that write no mask, and writes to tags without a register
+    sink = prog.pick(holders)
+    for m in rng.sample(tags, len(tags)) + [40, 45, 63]:
+        kind = rng.choice(["vector", "scalar", "nop", "undefined"])
+        if kind == "vector":
+            prog.op(rng.choice([VADD, VXOR, VSPLAT]), ew=rng.randrange(4), vd=sink, vs1=prog.pick(holders),
+                    vs2=prog.pick(holders), mdst=m, msrc=rng.choice(tags))
+        elif kind == "scalar":
+            prog.op(rng.choice([MPOP, MFF]), ew=rng.randrange(4), msrc=rng.choice(tags), mdst=m)
+        else:
+            prog.op(0x00 if kind == "nop" else rng.choice([0x0E, 0x1F, 0x2C, 0x3F]), mdst=m,
+                    msrc=rng.choice(tags), vs1=rng.choice(tags))
+    for m in (40, 47, 63):
+        prog.op(VCMPEQ, ew=0, vs1=prog.pick(holders), vs2=prog.pick(holders), mdst=m)
+    prog.idle()
+
+    # Port a, then port b
+    for m in tags:
+        prog.op(MPOP, ew=0, msrc=m)
+        prog.op(MFF, ew=0, msrc=m)
+    prog.idle()
+    for m in tags:
+        prog.op(MOR, msrc=45, vs1=m, mdst=m)
+    for m in tags:
+        prog.op(MPOP, ew=0, msrc=m)
+    prog.idle()
 
 
 # Runs
@@ -981,6 +1038,7 @@ def run_mask(prog):
     prog.op(MPOP, ew=0, msrc=masks[6])
     prog.idle()
     prog.check_masks(masks[1:7])
+    mask_file_sweep(prog, outs)
     prog.end()
 
 
@@ -1135,6 +1193,24 @@ def run_parity(prog):
     prog.idle()
     prog.check([z])
     prog.status_reads([0, 2 + slice_])
+
+    # Read-path injection at every byte of every slice, taken through each operand slot
+    for slice_ in range(4):
+        for byte in range(16):
+            for slot in rng.sample(range(3), 3):
+                t = prog.pick(src)
+                others = [b for b in range(4) if b != t & 3]
+                y, z = (prog.pick(src, b) for b in rng.sample(others, 2))
+                x = prog.pick(outs)
+                arm(prog, slice_, 1, byte, t)
+                if slot == 0:
+                    prog.op(VADD, ew=rng.randrange(4), vd=x, vs1=t, vs2=y, kills=1, perr=1 << slice_)
+                elif slot == 1:
+                    prog.op(VSUB, ew=rng.randrange(4), vd=x, vs1=y, vs2=t, kills=1, perr=1 << slice_)
+                else:
+                    prog.op(VSEL, vd=x, vs1=y, vs2=z, vs3=t, kills=1, perr=1 << slice_)
+                prog.idle()
+        prog.status_reads([2 + slice_, 0])
     prog.end()
 
 
@@ -1147,6 +1223,10 @@ def run_core_reset(prog):
     prog.idle()
     for m in masks:
         prog.random_mask(m, prog.pick(regs, 0), prog.pick(regs, 1))
+    # The other mask registers all ones, so that each one's reset shows
+    for m in range(len(masks), MREGS):
+        r = prog.pick(regs)
+        prog.op(VCMPEQ, ew=0, vs1=r, vs2=r, mdst=m)
     prog.idle()
 
     # An injection armed before the reset must not fire after it
@@ -1180,7 +1260,7 @@ def run_core_reset(prog):
             prog.op(VOR, vd=acc, vs1=acc, vs2=r)
     prog.idle()
     prog.check([acc, early, first, quiet])
-    for m in range(32):
+    for m in range(MREGS):
         prog.op(MPOP, ew=0, msrc=m)
     prog.idle()
     for node in range(6):
@@ -1207,6 +1287,34 @@ def run_core_reset(prog):
     prog.ring(0, write=1, data=0)
     prog.idle()
     prog.check([5])
+
+    # Ring writes while the core is in reset, with the ring clock stopped over the
+    # release: iss_ready waits for the reload, and the first op sees the new values.
+    # The stop falls at a different point of the crossings' handshake each time.
+    predication_off = 0
+    for stop in (0, 3, 6, 9, 12, 15):
+        predication_off ^= 1
+        hold = prog.core_reset(hold=320)
+        prog.ring(1, write=1, data=predication_off)
+        if stop == 0:
+            prog.ring(0, write=1, data=2)
+        prog.ring_clock(0, gap=stop)
+        prog.ring_clock(1, gap=hold + 60, from_release=True)
+        vd = prog.pick(regs)
+        prog.op(VSPLAT, flags=F_RESET_TRY, ew=rng.randrange(4), vd=vd, imm=rng.randrange(1, 256), masked=1,
+                msrc=rng.randrange(40))
+        if stop == 0:
+            prog.gap_check(2)
+            for i in range(3):
+                prog.op(VADDI, gap=3, strict=True, ew=0, vd=vd, vs1=vd, imm=1)
+            prog.gap_check(None)
+            prog.idle()
+            prog.ring(0, write=1, data=0)
+        prog.idle()
+        prog.check([vd])
+    prog.ring(1, write=1, data=0)
+    prog.idle()
+
     prog.end()
 
 

@@ -19,6 +19,7 @@ module huaihe_vrf_tb;
     localparam int CMD_RING_RESET = 6;
     localparam int CMD_GAP = 7;
     localparam int CMD_MEASURE = 8;
+    localparam int CMD_RING_CLOCK = 9;
 
     localparam int F_STRICT = 0;
     localparam int F_SCALAR = 1;
@@ -36,6 +37,7 @@ module huaihe_vrf_tb;
     localparam int F_ANCHOR = 2;
     localparam int F_SETTLE = 3;
     localparam int F_CUT = 4;
+    localparam int F_FROM_RELEASE = 0;
     localparam int HISTORY = 16;
 
     // Clocks
@@ -51,10 +53,18 @@ module huaihe_vrf_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
+    // The ring clock can be stopped, always in its low phase.
+    bit ring_clock_on;
+
     initial begin
         ring_clk = 1'b0;
         #1.37;
-        forever #2.5 ring_clk = ~ring_clk;
+        forever begin
+            #2.5;
+            if (ring_clock_on || ring_clk) begin
+                ring_clk = ~ring_clk;
+            end
+        end
     end
 
     // Design under test
@@ -1052,6 +1062,26 @@ module huaihe_vrf_tb;
                 finish_command(due);
                 return 1'b1;
             end
+            CMD_RING_CLOCK: begin
+                // While the ring clock stands still no control copy can be reloaded, so
+                // iss_ready stays low after a core reset until the clock runs again.
+                if (flags[F_FROM_RELEASE]) begin
+                    due = reset_k + longint'(command[123:112]);
+                end
+                if (now < due) begin
+                    return 1'b0;
+                end
+                ring_clock_on = command[72];
+                if (!command[72]) begin
+                    ready_low_to = 64'h7FFFFFFFFFFFFFFF;
+                    loads_from = 64'h7FFFFFFFFFFFFFFF;
+                end else if (ready_low_to > now) begin
+                    ready_low_to = now > reset_k + 40 ? now : reset_k + 40;
+                    loads_from = ready_low_to + 1;
+                end
+                finish_command(now);
+                return 1'b1;
+            end
             default: begin
                 fail($sformatf("command %0d: unknown kind %0d", pc, kind));
                 finish_run();
@@ -1295,6 +1325,7 @@ module huaihe_vrf_tb;
         finished = 1'b0;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
+        ring_clock_on = 1'b1;
         iss_valid = 1'b0;
         iss_uop = '0;
         ring_in = 4'h0;

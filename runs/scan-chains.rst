@@ -27,9 +27,8 @@ but five of its chains exceeded the specification's 600 flops:
 
 It has 3,029 flops on ``clk``, which five chains cannot hold. The mask
 partition now has six chains on ``clk`` and one on ``ring_clk``, and the
-top's scan ports grew from 46 to 47; the RTL, the interface and the
-constraints were changed to match. The rerun of the mask partition with
-seven chains had not finished at this record's commit.
+top's scan ports grew from 46 to 47. The RTL, the interface and the
+constraints were changed to match.
 
 The check was seen to fail on a chain list with one flop removed from slice
 chain 3 (``tests/cases/scan_chains_short.json``):
@@ -42,3 +41,34 @@ chain 3 (``tests/cases/scan_chains_short.json``):
 
 and on a scratch netlist with four flops moved to the other clock, each of
 which showed as a one-cycle error.
+
+Mask partition with seven chains
+--------------------------------
+
+The rebuilt mask partition was flushed on its routed database
+(``6_final.odb``) with ``make scan-shift-vrf_mask``, four threads:
+
+::
+
+    pass chain  0 scan_in[0] -> scan_out[0] on clk: 504 flops
+    pass chain  5 scan_in[5] -> scan_out[5] on clk: 505 flops
+    pass chain  6 scan_in[6] -> scan_out[6] on ring_clk: 55 flops
+    scan shift vrf_mask: pass, 7 of 7 chains pass; 3084 of 3084 flops of
+    the level on chains; lengths 55 to 505; 1110 cycles on each clock; 18 s
+
+================  ==============================  ==============================
+``vrf_mask``      Five chains on ``clk``          Six chains on ``clk``
+================  ==============================  ==============================
+Database          placed (``3_place.odb``)        routed (``6_final.odb``)
+Chains (flops)    605, 606, 606, 606, 606 on      504, 505, 505, 505, 505, 505
+                  clk; 55 on ring_clk             on clk; 55 on ring_clk
+Longest chain     606                             505
+Cycles            1,312                           1,110
+Verdict           FAIL                            pass
+================  ==============================  ==============================
+
+All 3,084 flops are on a chain, none of them twice, and each chain shifted
+with its length, inversion and clock. The run took 18 s, of which 14 s was
+the Verilator build. Only the mask partition was rerun, so the slice's result
+above is still from its placed database, and the top's chains through the
+partitions were not part of this run.

@@ -287,8 +287,10 @@ its byte-enable and compare pins on the middle third of its east edge, at the
 channel's mouth, and every other pin on its west edge, facing the strip.
 
 **Sizes.** Each partition's core is sized from its synthesized cell area at
-52% utilization, with a 2.16 um margin to the die edge on every side. The
-first synthesis (the run record "First synthesis of the partitions") gave:
+52% utilization, with a 2.16 um margin to the die edge on every side. Each
+side is rounded to the row and track grid, either way, whichever pair lands
+nearest 52%. The first synthesis (the run record "First synthesis of the
+partitions") gave:
 
 ==============  ==============  =============  ========================
 Level           Cell area       Core (um)      Die (um)
@@ -296,7 +298,7 @@ Level           Cell area       Core (um)      Die (um)
 ``vrf_slice``   2,651 um2 and   102.8 x 86.4   107.1 x 90.7
                 16 macros of
                 102.1 um2
-``vrf_mask``    1,697 um2       40.6 x 82.1    44.9 x 86.4
+``vrf_mask``    1,697 um2       40.6 x 79.9    44.9 x 84.2
 ==============  ==============  =============  ========================
 
 In a slice the bank stack (four banks at a pitch of 17.28 um, which lies on
@@ -305,11 +307,16 @@ channel edge holds the read-command buffers and the channel-side registers.
 The mask partition is twice as high as wide so that it spans the channel's
 mouth.
 
-The top adds the west strip (12.2 um), a gap of 5.4 um beside the mask
-partition, the 40 um spine and a 10.8 um channel. Two slice rows and the
-channel give a height of 198.2 um, and the west strip, the mask column, two
-slices and the spine a width of 317.1 um, so the die is 317.1 x 198.2 um,
-1.600:1. The channel between the slice rows is within the 12 um limit.
+The top adds the west strip (12.4 um), a 10.8 um gap beside the mask
+partition, the 40 um spine and an 11.88 um channel between the slice rows.
+The die is 322.7 x 201.7 um, 1.600:1, with the slices 4.3 um from the north
+and south edges. Both channels are within the 12 um limit. The first top
+placement had a 5.4 um gap and a 10.8 um channel, and global routing then
+overflowed by about 1,000 edges at the channel's west mouth, where the mask
+partition's 128 byte-enable and compare wires leave a 28 um pin band and
+turn into the channel beside every west-to-east command. The wider gap
+gives those wires vertical tracks before the turn, and the channel gained
+four rows of tracks (the run record "Top placement").
 
 **Pins against edges.** The top's west edge (198 um) carries 262 signal
 pins, the issue, scalar, completion, ring, clock, reset and scan ports. The

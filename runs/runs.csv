@@ -13,3 +13,9 @@ place-d,huaihe_vrf,detailed placement,-1.222,-143.138,,,,,,10b41b5,top-placement
 place-1,huaihe_vrf,detailed placement,0.0648,0,,,,23665,62842,10b41b5,top-placement.rst
 scan-1,vrf_slice,scan shift on placed database,,,,,,,,a39c121,scan-chains.rst
 scan-1,vrf_mask,scan shift on placed database (failed: chains over 600),,,,,,,,a39c121,scan-chains.rst
+route-1,vrf_mask,signoff run on GDS (failed: mutants; design),0.0131,0,0.0059,0,0,11175,3245,1060c63,partition-routing.rst
+route-1,vrf_slice,signoff run on GDS (failed: ir 0.62%; clock slew 61.8 ps),0.0222,0,0.0049,0,0,,8883,1060c63,partition-routing.rst
+route-2,vrf_slice,signoff run on GDS (SIGNOFF PASS),0.0217,0,0.0051,0,0,26636,8883,6a48a54,partition-routing.rst
+route-1b,vrf_mask,signoff run on GDS (SIGNOFF PASS),0.0131,0,0.0059,0,0,11175,3245,6a48a54,partition-routing.rst
+scan-2,vrf_mask,scan shift on routed database,,,,,,,,1060c63,scan-chains.rst
+scan-2,vrf_slice,scan shift on routed database,,,,,,,,1060c63,scan-chains.rst

@@ -69,6 +69,10 @@ Verdict           FAIL                            pass
 
 All 3,084 flops are on a chain, none of them twice, and each chain shifted
 with its length, inversion and clock. The run took 18 s, of which 14 s was
-the Verilator build. Only the mask partition was rerun, so the slice's result
-above is still from its placed database, and the top's chains through the
-partitions were not part of this run.
+the Verilator build.
+
+The routed slice was flushed the same way (``make scan-shift-vrf_slice`` on
+its ``6_final.odb``) and passed: eight of eight chains, 401 to 402 flops on
+``clk`` and 80 on ``ring_clk``, all 2,889 flops, 904 cycles, 36 s. The top's
+own chains and the partitions' chains through its ports are flushed once the
+top has a routed database.

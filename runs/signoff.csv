@@ -1,0 +1,41 @@
+name,figure,value
+vrf_mask,bench_load_bus_cycles,3
+vrf_mask,bench_mask_loop_cycles,4
+vrf_mask,bench_operand_gbps,460.85
+vrf_mask,bench_permute_cycles,7
+vrf_mask,bench_power_from_ns,354.2
+vrf_mask,bench_power_to_ns,708.9
+vrf_mask,bench_random_tag_gbps,354.5
+vrf_mask,cell_area_um2,2075.9
+vrf_mask,core_area_um2,3245.39
+vrf_mask,die_area_um2,3784.73
+vrf_mask,excepted_endpoints,84
+vrf_mask,exceptions,6
+vrf_mask,hold_slack_ns,0.005872
+vrf_mask,max_delays_ns,1.111
+vrf_mask,period_ns,1.111
+vrf_mask,power_mw,2.01958
+vrf_mask,setup_slack_ns,0.013148
+vrf_mask,synth_cells,10191
+vrf_mask,timed_endpoints,12716
+vrf_mask,wire_length_um,124702
+vrf_slice,bench_load_bus_cycles,3
+vrf_slice,bench_mask_loop_cycles,4
+vrf_slice,bench_operand_gbps,460.85
+vrf_slice,bench_permute_cycles,7
+vrf_slice,bench_power_from_ns,354.2
+vrf_slice,bench_power_to_ns,708.9
+vrf_slice,bench_random_tag_gbps,354.5
+vrf_slice,cell_area_um2,3434.13
+vrf_slice,core_area_um2,8883.3
+vrf_slice,die_area_um2,9719.38
+vrf_slice,excepted_endpoints,136
+vrf_slice,exceptions,6
+vrf_slice,hold_slack_ns,0.005079
+vrf_slice,max_delays_ns,1.111
+vrf_slice,period_ns,1.111
+vrf_slice,power_mw,103.454
+vrf_slice,setup_slack_ns,0.021691
+vrf_slice,synth_cells,24188
+vrf_slice,timed_endpoints,14630
+vrf_slice,wire_length_um,254214

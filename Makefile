@@ -48,8 +48,8 @@ $(LEVELS:%=%-route): %-route: %-cts
 
 $(LEVELS:%=%-gds): %-gds: %-route
 	$(ORFS) finish
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=flow/scripts/layout_picture.tcl \
-		RUN_LOG_NAME_STEM=6_picture PICTURE=build/$*/$*.png
+	ODB=build/$*/results/asap7/$*/base/6_final.odb PNG=build/$*/$*_routed.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
 # Abstract and timing views for the top. Each corner has a session of its
 # own, since with several corners loaded every view would get the slow

@@ -68,6 +68,7 @@ output_ns = [0.0, 2.0]
 
 [[timing.port]]
 name = ["scan_in"]
+modes = ["shift"]
 input_ns = [0.0, 2.5]
 
 [[timing.port]]
@@ -75,9 +76,27 @@ name = ["scan_out"]
 modes = ["shift"]
 output_ns = [0.0, 2.5]
 
-# In functional mode a scan output only follows the last register of its
-# chain; it gets the budget of the other west-edge outputs.
+# The scan flops check SI whatever SE holds, and a scan output follows the
+# last register of its chain, so in functional mode the scan ports have the
+# budgets of the other west-edge ports.
+[[timing.port]]
+name = ["scan_in"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
 output_ns = [0.0, 0.45]
+
+# configuration ring handshakes of the top's own node (vrf_cdc_word)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.u_ctrl_cdc.ack", "u_ring.u_ctrl_cdc.req", "u_ring.u_stat_cdc.ack", "u_ring.u_stat_cdc.req"]
+reason = "toggle request and acknowledge of a handshake, each taken through the two flops of vrf_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.u_ctrl_cdc.hold", "u_ring.u_stat_cdc.hold"]
+to = ["u_ring.u_ctrl_cdc.dst_data", "u_ring.u_stat_cdc.dst_data"]
+reason = "word held by the source until acknowledged, captured only on an edge of the synchronized request"

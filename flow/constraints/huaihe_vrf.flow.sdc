@@ -14,15 +14,15 @@ source flow/constraints/huaihe_vrf.ports.sdc
 # then have the functional period for setup, which costs nothing on a hop
 # from one flop to the next. The scan inputs get the budget of the issue
 # link on the same edge, because the shift budget is longer than this
-# period. Scan outputs are bounded to the cycle as in functional mode.
+# period. Scan outputs get their functional budgets.
 set scan_budget 500
 set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
 set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
-set_output_delay {*}$core -max 0 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_output_delay {*}$ring -max 0 [get_ports $ring_scan_out]
+set_output_delay {*}$ring -max 2000 [get_ports $ring_scan_out]
 set_output_delay {*}$ring -min 0 [get_ports $ring_scan_out]
 
 # scan_en changes only between shift and capture, with the clocks slow, and

@@ -12,14 +12,12 @@ source flow/constraints/huaihe_vrf.ports.sdc
 
 # scan ports
 #
-# With scan_en low the scan inputs reach no timing check, so their shift
-# budget times nothing here. A scan output still follows the last register
-# of its chain. It carries no functional data, so it gets the budget of the
-# other west-edge outputs, which leaves no endpoint unconstrained.
-set scan_budget 2500
-set_input_delay {*}$core -max $scan_budget [get_ports $core_scan_in]
+# The kit's scan flops check SI whatever SE holds, and a scan output still
+# follows the last register of its chain. In this mode the scan ports carry
+# no data, so they get the budgets of the other west-edge ports.
+set_input_delay {*}$core -max 500 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_input_delay {*}$ring -max $scan_budget [get_ports $ring_scan_in]
+set_input_delay {*}$ring -max 2000 [get_ports $ring_scan_in]
 set_input_delay {*}$ring -min 0 [get_ports $ring_scan_in]
 set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]

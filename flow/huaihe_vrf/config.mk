@@ -66,9 +66,17 @@ TOP_PLAN = $(TOP_BUILD)/plan
 export TOP_PLAN_TCL = $(TOP_PLAN)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
+# The rows stop 4.32 um above and below each partition, which removes the
+# strips between the slices and the die's north and south edges. Rows
+# there had taken the load-return bus's hold buffers, under a slice beside
+# the spine's crowded end, and their wires could leave only across the
+# slice. The channel keeps 12 rows for its repeaters. Blockages over the
+# strips stopped global placement (GPL-0305), which counts them against
+# every region.
 export MACRO_ROWS_HALO_X = 1.08
-export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_ROWS_HALO_Y = 4.32
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(TOP_FLOW)/after_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -102,7 +110,12 @@ export SCAN_CHAIN_FILE = $(TOP_BUILD)/scan/chains.json
 # LVT buffers only, as in the partitions. Timing repair waits for
 # cts_post.tcl, which reads the constraints again once the tree sets the
 # port budgets' reference.
-export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Leaf clusters stay within 20 um, as in the slices. With the stock
+# clustering the registers of one station spread over 60 ps at SS, and the
+# load-return bus's inputs took 2,500 hold buffers at the spine's south end.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
+	-sink_clustering_max_diameter 20 \
+	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -111,7 +124,12 @@ export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
+#
+# Overflow left after global routing goes to the detailed router, whose
+# DRC count judges it, and the detailed router stops after 30 iterations.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/before_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_ARGS = -droute_end_iter 30 -drc_report_iter_step 5
 
 # Finishing
 #

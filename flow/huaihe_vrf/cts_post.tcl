@@ -13,6 +13,12 @@ estimate_parasitics -placement
 report_clock_latency -include_internal_latency -digits 1
 report_clock_skew -include_internal_latency -digits 1
 
+# Every input port needs some 50 ps of hold at the fast corner: the 5%
+# derates on the 480 ps clock paths to the budgets' reference register and
+# to the capturing one, with no reconvergence credit between the two. In
+# BUFx2 that took 2,500 buffers at the load-return bus's entry alone, so
+# hold repair may use the kit's delay cells, which the platform's list bars.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -24,8 +24,13 @@ MASK_CELLS = 18000
 
 ASPECT = 1.6
 SPINE_WIDTH = 40.0
-CHANNEL_WIDTH = 10.8
-MASK_GAP = 5.4
+# Both channels stay under the 12 um limit. The channel between the slice
+# rows carries every west-to-east signal, and the gap beside the mask
+# partition takes the byte-enable and compare wires from its 28 um pin band
+# into the 12 um channel. At 10.8 and 5.4 um the mouth overflowed by some
+# 1,000 edges at global routing.
+CHANNEL_WIDTH = 11.88
+MASK_GAP = 10.8
 STRIP_MIN_WIDTH = 12.0
 
 # place_macro moves a partition by up to a track to put its pins on tracks,

@@ -12,6 +12,54 @@ proc to_dbu { microns } {
   return [expr { round($microns * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
+# The shift, in dbu and at most a track either way, that puts the most of a
+# partition's pins on the top's tracks: y for pins on horizontal layers, x
+# for vertical ones. place_macro snaps the pins itself, but it gives up on
+# a slice mirrored about x (MX, R180). Its M4 and M6 tracks start 12 and
+# 16 nm above its edge, so mirrored, only one of the two layers can land
+# on the top's tracks. The other keeps its pins 8 nm off them.
+proc track_shift { inst orient x y axis } {
+  set block [ord::get_db_block]
+  set master [$inst getMaster]
+  set flip [expr { $axis == "y" ? $orient in {MX R180} : $orient in {MY R180} }]
+  set size [expr { $axis == "y" ? [$master getHeight] : [$master getWidth] }]
+  set origin [to_dbu [expr { $axis == "y" ? $y : $x }]]
+  set wanted [expr { $axis == "y" ? "HORIZONTAL" : "VERTICAL" }]
+  set centres {}
+  foreach mterm [$master getMTerms] {
+    if { [$mterm getSigType] in {POWER GROUND} } {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        if { [$layer getDirection] != $wanted } {
+          continue
+        }
+        set grid [$block findTrackGrid $layer]
+        lassign [expr { $axis == "y" ? [$grid getGridPatternY 0] : [$grid getGridPatternX 0] }] start - step
+        set centre [expr { $axis == "y" ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2 }]
+        lappend centres [expr { $flip ? $size - $centre : $centre }] $start $step
+      }
+    }
+  }
+  set best 0
+  set fewest -1
+  for {set shift -64} {$shift <= 64} {incr shift} {
+    set off 0
+    foreach {centre start step} $centres {
+      if { ($origin + $shift + $centre - $start) % $step } {
+        incr off
+      }
+    }
+    if { $fewest < 0 || $off < $fewest || ($off == $fewest && abs($shift) < abs($best)) } {
+      set best $shift
+      set fewest $off
+    }
+  }
+  return [list $best $fewest [expr { [llength $centres] / 3 }]]
+}
+
 # Hardened partitions, found by master
 set placed {}
 foreach inst [$block getInsts] {
@@ -24,8 +72,12 @@ foreach inst [$block getInsts] {
     error "partition $name ($master) has no site in the floorplan"
   }
   lassign $::plan_partition($name) x y orient
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient
+  lassign [track_shift $inst $orient $x $y x] shift_x off_x pins_x
+  lassign [track_shift $inst $orient $x $y y] shift_y off_y pins_y
+  set site [list [expr { ([to_dbu $x] + $shift_x) / double($dbu) }] [expr { ([to_dbu $y] + $shift_y) / double($dbu) }]]
+  place_macro -macro_name $name -location $site -orientation $orient -exact
   $inst setPlacementStatus FIRM
+  puts [format "partition %-9s pins off the tracks: %d of %d in x, %d of %d in y" $name $off_x $pins_x $off_y $pins_y]
 
   set box [$inst getBBox]
   set dx [expr { [$box xMin] - [to_dbu $x] }]
@@ -355,3 +407,4 @@ dict for {name quarter} $quarters {
 lassign [region_cells {}] members area
 lappend members [$block findInst u_mask]
 make_region west_column $members [list [expr { $die_x0 + $port_band }] $die_y0 [edge u_mask xMax] $die_y1]
+

@@ -55,7 +55,8 @@ huaihe_vrf-synth: huaihe_vrf-views
 # The flow does not see the plan or the hooks, so a change to either
 # starts the stage again.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/plan/floorplan.tcl \
-		$(TOP_DIR)/config.mk $(TOP_DIR)/macro_place.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/scan_replace.tcl
+		$(TOP_DIR)/config.mk $(TOP_DIR)/macro_place.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/after_pdn.tcl \
+		$(TOP_DIR)/scan_replace.tcl
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/after_global_place.tcl \
@@ -123,3 +124,8 @@ huaihe_vrf-flat-timing:
 		grep "^flat_timing: .*\(WNS\|boundaries\|PASS\|FAIL\)" build/flat_timing/$$mode-$$corner.log; \
 	done; \
 	exit $$status
+
+# Bump feed points for the IR-drop check, from the routed top
+.PHONY: huaihe_vrf-bumps
+huaihe_vrf-bumps:
+	python3 scripts/bump_sources.py $(TOP_RESULTS)/6_final.odb

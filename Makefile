@@ -63,6 +63,34 @@ $(LEVELS:%=%-views): %-views: %-gds
 $(LEVELS:%=%-signoff): %-signoff: %-views
 	$(SIGNOFF) run signoff/$*.toml -j 8 --out build/signoff/$*
 
+# Whole sign-off: every level from RTL to GDS and the command on each, then
+# the project's own checks on the final databases. It takes hours, so it
+# runs outside CI; every check runs even when one before it failed.
+LEVELS_ALL = $(LEVELS) huaihe_vrf
+.PHONY: signoff own-checks $(LEVELS_ALL:%=%-clock-report) $(LEVELS_ALL:%=%-floorplan-check)
+signoff: vrf_slice-signoff vrf_mask-signoff huaihe_vrf-signoff
+	$(MAKE) --no-print-directory own-checks
+
+own-checks:
+	@status=0; \
+	for target in fourstate huaihe_vrf-flat-timing $(LEVELS_ALL:%=scan-shift-%) \
+			$(LEVELS_ALL:%=%-clock-report) $(LEVELS_ALL:%=%-floorplan-check) vt-share; do \
+		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
+	done; \
+	echo "own-checks: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
+
+$(LEVELS_ALL:%=%-clock-report): %-clock-report:
+	LEVEL=$* ODB=build/$*/results/asap7/$*/base/6_final.odb SPEF=build/$*/results/asap7/$*/base/6_final.spef \
+		SDC=flow/constraints/$*.func.sdc LIBS="$(slow_libs)" openroad -exit -no_init scripts/clock_report.tcl
+
+$(LEVELS_ALL:%=%-floorplan-check): %-floorplan-check:
+	python3 scripts/check_floorplan.py $* build/$*/results/asap7/$*/base/6_final.odb flow/$*/config.mk \
+		--stat build/$*/reports/asap7/$*/base/synth_stat.txt
+
+.PHONY: vt-share
+vt-share:
+	python3 scripts/vt_share.py $(foreach level,$(LEVELS_ALL),build/$(level)/results/asap7/$(level)/base/6_final.v)
+
 # outline, macros and pins from the synthesized area
 .SECONDEXPANSION:
 build/%/floorplan.tcl: build/$$*/reports/asap7/$$*/base/synth_stat.txt flow/scripts/floorplan.py

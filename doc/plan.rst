@@ -362,8 +362,8 @@ parity and kill  4 and 5  slices to the west      scheduler registers  M4, M6   
 
 The load-return bus and the permute traffic cross only in the spine, on
 orthogonal layers, and neither crosses a slice. The channel carries about 500
-east-west signals at its mouth, against about 670 tracks on M2, M4 and M6 in
-its 10.8 um; it holds only routing and repeaters.
+east-west signals at its mouth, against about 740 tracks on M2, M4 and M6 in
+its 11.88 um, and holds only routing and repeaters.
 
 Power
 -----

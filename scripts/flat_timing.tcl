@@ -1,10 +1,8 @@
-# Flat timing of huaihe_vrf with both partitions, from the repository's root:
-#   MODE=func CORNER=SS LIBS="liberty files" sta -no_init -exit scripts/flat_timing.tcl
-# (make huaihe_vrf-flat-timing runs func and shift at SS and FF, one session each). It exits with 1 on a
-# setup or hold violation or on a file that it could not read, and writes its reports to build/flat_timing/MODE/CORNER.
+# Flat timing of both levels, one mode and corner a session (make huaihe_vrf-flat-timing runs all four):
+#   MODE=func|shift CORNER=SS|FF LIBS="Liberty files" sta -no_init -exit scripts/flat_timing.tcl
 
-set mode $::env(MODE)
-set corner $::env(CORNER)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : ""}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$mode ni {func shift} || $corner ni {SS FF}} {
     puts "flat_timing: MODE must be func or shift and CORNER SS or FF"
     exit 1
@@ -173,7 +171,8 @@ foreach line [split $text "\n"] {
     }
     set pin [get_pins -quiet $name]
     set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : ""}]
-    if {![llength $pin] || ([llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
+    if {![llength $pin] || ([llength $net] && $net ne "NULL"
+            && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
         incr missing
         if {$missing <= 10} {
             puts "flat_timing: no parasitics on $name"

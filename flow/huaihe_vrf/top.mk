@@ -1,7 +1,8 @@
 # huaihe_vrf top level from synthesis to GDS
 
 TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-TOP_WORK := $(abspath $(TOP_DIR)/../../build/huaihe_vrf)
+# TOP_WORK may name another work area, for a trial beside the main one.
+TOP_WORK ?= $(abspath $(TOP_DIR)/../../build/huaihe_vrf)
 TOP_RESULTS = $(TOP_WORK)/results/asap7/huaihe_vrf/base
 
 # hardened: the partitions' own abstracts and timing models
@@ -125,7 +126,14 @@ huaihe_vrf-flat-timing:
 	done; \
 	exit $$status
 
-# Bump feed points for the IR-drop check, from the routed top
-.PHONY: huaihe_vrf-bumps
+# Bump feed points for the IR-drop check, from the routed top, into the
+# committed signoff/huaihe_vrf.power.toml
+.PHONY: huaihe_vrf-bumps huaihe_vrf-signoff
 huaihe_vrf-bumps:
 	python3 scripts/bump_sources.py $(TOP_RESULTS)/6_final.odb
+
+# Sign-off of the top. The feed points are written afresh beside the
+# committed ones, which the command's 'rebuilt' check compares.
+huaihe_vrf-signoff: huaihe_vrf-gds
+	python3 scripts/bump_sources.py $(TOP_RESULTS)/6_final.odb --out build/bumps/huaihe_vrf.power.toml
+	$(SIGNOFF) run signoff/huaihe_vrf.toml -j 8 --out build/signoff/huaihe_vrf

@@ -32,7 +32,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan, written after synthesis by flow/scripts/floorplan.py
 -include $(WORK_HOME)/floorplan.mk
 export IO_CONSTRAINTS = $(WORK_HOME)/floorplan.tcl
-export IO_PLACER_H = M4 M6
+# The pins on the spine-facing edge are all on M4. The slices south of the
+# channel are mirrored about x, and the slice's M4 and M6 tracks start 12
+# and 16 nm above its edge, so no shift puts both layers on the top's
+# tracks. With M6 pins as well, the top's detailed router found no path to
+# the pins that missed its tracks (DRT-0255).
+export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

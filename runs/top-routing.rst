@@ -1,0 +1,92 @@
+Routing of the top
+==================
+
+The top was taken from synthesis against the routed partitions' views
+through the clock tree, global routing and detailed routing with
+``make huaihe_vrf-gds``. Global routing ran on four threads, detailed routing
+on eight.
+
+Congestion at the first outline
+-------------------------------
+
+With the first outline (a 5.4 um gap beside the mask partition, a 10.8 um
+channel, die 317.1 x 198.2 um), global routing of the placed and clock-tree
+database had not converged after 26 of 30 extra iterations and 32 minutes.
+A probe of five iterations on the same database gave
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              573573        143631           25.04%             4 /  0 / 997
+    M4              627126        156197           24.91%             4 /  0 / 1203
+    Total          3472615        874980           25.20%            12 /  5 / 2751
+
+The congestion report put the overflow in three places. At the channel's
+west mouth (x 55 to 80 um) the mask partition's byte-enable and compare
+wires leave a 28 um band of pins on its east edge and must turn into the
+10.8 um channel beside every west-to-east command; most edges there had no
+capacity left at all. Four nets ran across slice 2 and one across slice 0,
+where the top owns no horizontal layer, because the channel was full. At
+the spine's south end, 2,500 BUFx2 hold buffers stood on the inputs of the
+load-return bus in a 40 x 12 um area at full density.
+
+The hold buffers come from the port budgets. Every input is held to a
+minimum delay of 0 against the mean clock arrival, and with 5% derates on a
+480 ps clock path to the reference register and to the capturing one, and
+no reconvergence credit between them, each input needs some 50 ps at the
+fast corner. Hold repair may now use the kit's delay cells, which the
+platform's list bars, and took 1,218 HB4 cells there in place of 2,500
+BUFx2.
+
+The fixes were a 10.8 um gap beside the mask partition and an 11.88 um
+channel (both under the 12 um limit; die 322.7 x 201.7 um), no rows in the
+strips between the slices and the die's north and south edges, fewer M7
+straps over the spine, and clock-tree leaves within 20 um. Global routing
+then ended in 4 minutes:
+
+::
+
+    Total          3777522        894091           23.67%             0 /  0 /  0
+
+which is the congestion map with no overflow that review row R10 asks for.
+
+Detailed routing failed
+-----------------------
+
+Detailed routing of that database stopped in its first iteration:
+
+::
+
+    [ERROR DRT-0255] Maze Route cannot find path of net perm_res\[363\] in
+    worker of routeBox ( 171570 47880 ) ( 175560 51870 ).
+
+Every such net ends on a spine-side pin of slice 2 or slice 3, the two that
+are mirrored about x. The slice's M4 and M6 tracks start 12 and 16 nm above
+its edge, and its height is a multiple of 48 nm and 32 nm past a multiple
+of 64 nm, so once mirrored no shift puts both layers' pins on the top's
+tracks; placement had left 189 of each slice's 401 pins off them. The slice
+now places all its spine-side pins on M4, and the top shifts the mirrored
+slices so that those land on its M4 tracks.
+
+Global routing also left long links unbuffered. About 500 two-pin nets run
+from the west column to the far slices or the spine, and repair buffers a
+net along its Steiner tree, which for these crosses the mask partition or a
+slice. One scan input crossed the die behind a single buffer with a slew of
+2.2 ns (-497 ps of setup in functional mode, where the scan flops still
+check SI), and 135 pins were over the 320 ps slew limit.
+
+A trial in a second work area put repeaters at most 60 um apart along the
+channel's centre line on every such link (1,396, then 1,161 with the first
+one inside the channel), with repair keeping a fifth of the slew limit in
+hand. Global routing then overflowed at the channel's entrance, x 68 to 77
+um, where those repeaters and the slices' channel-edge pins meet:
+
+::
+
+    558 entries, total overflow 785 (after 10 iterations)
+    (60, 100, 'H') 347
+    (60, 80, 'H') 309
+
+and setup at the clock tree fell from -15 to -47 ps. The repeaters were
+taken out again, so the main run keeps the flow that routed globally without
+overflow, and the long links are left to repair after routing.

@@ -46,6 +46,7 @@ $(LEVELS:%=%-route): %-route: %-cts
 	$(ORFS) grt
 	$(ORFS) NUM_CORES=8 route
 
+
 $(LEVELS:%=%-gds): %-gds: %-route
 	$(ORFS) finish
 	ODB=build/$*/results/asap7/$*/base/6_final.odb PNG=build/$*/$*_routed.png QT_QPA_PLATFORM=offscreen \

@@ -9,7 +9,7 @@ for the cluster to work as specified.
 Placement in the core
 ---------------------
 
-The cluster is a 317.1 x 198.2 um rectangle, long side east-west. The issue,
+The cluster is a 322.7 x 201.7 um rectangle, long side east-west. The issue,
 scalar, completion, ring, clock, reset and scan ports are on the west edge,
 facing the scheduler and the integer core. The load-return bus enters on the
 south edge under the spine (``ldi_*``) and leaves on the north edge

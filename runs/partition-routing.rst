@@ -30,8 +30,8 @@ The slow leaf came from a sink cluster that spread over 20 um of the
 datapath. The tree now keeps clusters within 15 um
 (``-sink_clustering_max_diameter 15``).
 
-Final figures
--------------
+Figures of the first routes
+---------------------------
 
 =========================  ==============  ==============
 Figure                     ``vrf_slice``   ``vrf_mask``
@@ -73,6 +73,51 @@ gave
 with mutants at 93.3% (slice) and 100% (mask) of 30, and 95% and 80% of 20
 in control logic. Both runs used ``-j 6`` or ``-j 4`` and ``--record``; the
 layouts are those of the table above.
+
+Second route of the slice
+-------------------------
+
+The top's detailed router could not reach the spine-side pins of the two
+mirrored slices (the run record "Routing of the top"), so the slice was
+placed and routed again with all those pins on M4. Its layout then missed
+the clock checks, one way or another, in three attempts:
+
+=========================================  ==============  ===============
+Attempt                                    Port skew, SS   Clock slew, TT
+=========================================  ==============  ===============
+M4 pins, leaf clusters within 15 um        56.0 ps         64.8 ps, 9 pins
+Leaf clusters within 10 um                 62.3 ps         pass
+ECO: a buffer ahead of the clock pins of   not measured    not measured
+three port registers, then every net
+routed again
+=========================================  ==============  ===============
+
+The limit on port skew is 55.5 ps, and in both measured attempts a single
+register went over it, ``be_ex[11]``, which stands next to the clock port
+and gets its clock 62 ps before the mean. The tree's estimates before
+routing put every port register within 16 ps of the mean, so the clock-tree
+stage cannot see it. The ECO found the register and two others more than
+40 ps early on the routed database and delayed each by one BUFx2, but its
+global and detailed routing from scratch gave other wires than the flow's,
+and its sign-off run failed setup by 4.9 ps, hold by 12.5 ps and slew by
+4 ps before the clock check was reached. It was taken out again, and the
+slice stands at the second attempt, which the top was built against. That
+layout's sign-off run gave
+
+::
+
+    FAIL  clocks  port_skew/func/SS/clk: 0.062264 ns (at most 0.05555),
+          be_ex[11]$_DFF_P_/CLK at 0.2542, mean 0.3164
+    FAIL  ir      drop/VDD: 0.54514 % (at most 0.5), 3.82 mV at
+          clkbuf_2_0_0_clk_regs (36.504, 53.73)
+    SIGNOFF FAIL vrf_slice (not signed off): 25 passed; failed: ir, clocks
+
+with setup at +29.6 ps, hold at +0.9 ps, clock slew 55.2 ps, 58.1%
+utilization and 103.6 mW. The smaller leaf clusters brought stronger leaf
+buffers, and one of them stands where the grid reaches an M5 strap from one
+side, as the macros' clock buffers did in the first route. Both misses are
+listed in ``signoff/pending``; the first routes' sign-off passes above no
+longer describe the slice.
 
 The scan shift simulation of the routed mask partition passed with all
 seven chains (the run record "Scan chains and the shift simulation").

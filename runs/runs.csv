@@ -19,3 +19,6 @@ route-2,vrf_slice,signoff run on GDS (SIGNOFF PASS),0.0217,0,0.0051,0,0,26636,88
 route-1b,vrf_mask,signoff run on GDS (SIGNOFF PASS),0.0131,0,0.0059,0,0,11175,3245,6a48a54,partition-routing.rst
 scan-2,vrf_mask,scan shift on routed database,,,,,,,,1060c63,scan-chains.rst
 scan-2,vrf_slice,scan shift on routed database,,,,,,,,1060c63,scan-chains.rst
+route-3,vrf_slice,signoff run on GDS (failed: clocks port skew 56.0 ps; clock slew 64.8 ps),,,,0,0,,8883,840ff86,partition-routing.rst
+route-4,vrf_slice,signoff run on GDS (failed: clocks port skew 62.3 ps; ir 0.545%),0.0296,0,0.0009,0,0,26937,8883,HEAD,partition-routing.rst
+route-4-eco,vrf_slice,routed ECO on port registers (failed: setup -4.9 ps; hold -12.5 ps; slew 324 ps; taken out),-0.0049,,-0.0125,,,,8883,,partition-routing.rst

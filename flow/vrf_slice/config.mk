@@ -65,10 +65,11 @@ export CAP_MARGIN = 15
 # spread the flops' latencies over 100 ps and left leaf slews at 180 ps.
 # Timing repair waits for cts_post.tcl, which reads the constraints again
 # once the tree sets the port budgets' reference.
-# Leaf clusters stay within 15 um: the registers span the datapath, and a
-# leaf that spread over 20 um gave its flops 62 ps of clock slew.
+# Leaf clusters stay within 10 um: the registers span the datapath, and
+# leaves that spread over 20 and then 15 um gave their flops 62 and 65 ps of
+# clock slew after routing.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-	-sink_clustering_max_diameter 15 \
+	-sink_clustering_max_diameter 10 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/cts_post.tcl

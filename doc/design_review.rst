@@ -88,7 +88,9 @@ covers it. Bench runs are named by their plusargs.
        bus cannot run over the slices.
      - serious
      - A spine of about 40 um carries the bus on M5 and M7.
-     - Global route of the top with no overflow. Not run yet.
+     - Global route of the top with no overflow: 0 overflowing edges once
+       the channel and the gap beside the mask partition were widened (the
+       run record "Routing of the top").
    * - R11
      - With random tags about a quarter of two-source ops meet a bank
        conflict, which gives 0.81 op per cycle.

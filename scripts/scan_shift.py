@@ -13,6 +13,7 @@ ROOT = Path(__file__).resolve().parent.parent
 MAX_LENGTH = 600
 CLOCKS = ("clk", "ring_clk")
 THREADS = 4
+PARTITIONS = ("vrf_slice", "vrf_mask")
 
 # Written netlist and scan facts of one database, as tab-separated lines:
 # port, flop (with the port its clock comes from), chain (traced from each
@@ -251,10 +252,13 @@ def read_partitions(level, facts, work):
         return partitions
     text = facts["netlist"].read_text()
     for inst in sorted(blocks):
+        # The top's own cells keep their module's name before a slash
+        # (u_entry/word...), so only an instance of a partition counts.
         match = re.search(r"^\s*(\w+)\s+\\?" + re.escape(inst) + r"\s", text, re.M)
-        if not match:
-            raise CheckError(f"{level}: no instance {inst} in the netlist")
-        partitions["instances"][inst] = match.group(1)
+        if match and match.group(1) in PARTITIONS:
+            partitions["instances"][inst] = match.group(1)
+    if not partitions["instances"]:
+        raise CheckError(f"{level}: its chains name {len(blocks)} blocks, none an instance of a partition")
     for master in sorted(set(partitions["instances"].values())):
         partitions["facts"].append(read_facts(default_db(master), work, master))
         partitions["chains"][master] = read_chains(ROOT / "build" / master / "scan" / "chains.json")

@@ -1,4 +1,4 @@
-include = "signoff/huaihe_vrf.limits.toml"
+include = ["signoff/huaihe_vrf.limits.toml", "signoff/huaihe_vrf.power.toml"]
 design = "design.json"
 patience = 6
 
@@ -100,3 +100,8 @@ scheme = "qualified"
 from = ["u_ring.u_ctrl_cdc.hold", "u_ring.u_stat_cdc.hold"]
 to = ["u_ring.u_ctrl_cdc.dst_data", "u_ring.u_stat_cdc.dst_data"]
 reason = "word held by the source until acknowledged, captured only on an edge of the synchronized request"
+
+# Bump feed points, written by scripts/bump_sources.py from the routed top
+[[rebuilt]]
+committed = "signoff/huaihe_vrf.power.toml"
+built = "build/bumps/huaihe_vrf.power.toml"

@@ -114,8 +114,8 @@ layout's sign-off run gave
 
 with setup at +29.6 ps, hold at +0.9 ps, clock slew 55.2 ps, 58.1%
 utilization and 103.6 mW. The smaller leaf clusters brought stronger leaf
-buffers, and one of them stands where the grid reaches an M5 strap from one
-side, as the macros' clock buffers did in the first route. Both misses are
+buffers, and the drop peaks at one of them; the grid around it has not been
+traced yet. Both misses are
 listed in ``signoff/pending``; the first routes' sign-off passes above no
 longer describe the slice.
 

@@ -20,5 +20,11 @@ route-1b,vrf_mask,signoff run on GDS (SIGNOFF PASS),0.0131,0,0.0059,0,0,11175,32
 scan-2,vrf_mask,scan shift on routed database,,,,,,,,1060c63,scan-chains.rst
 scan-2,vrf_slice,scan shift on routed database,,,,,,,,1060c63,scan-chains.rst
 route-3,vrf_slice,signoff run on GDS (failed: clocks port skew 56.0 ps; clock slew 64.8 ps),,,,0,0,,8883,840ff86,partition-routing.rst
-route-4,vrf_slice,signoff run on GDS (failed: clocks port skew 62.3 ps; ir 0.545%),0.0296,0,0.0009,0,0,26937,8883,HEAD,partition-routing.rst
+route-4,vrf_slice,signoff run on GDS (failed: clocks port skew 62.3 ps; ir 0.545%),0.0296,0,0.0009,0,0,26937,8883,c9f5451,partition-routing.rst
 route-4-eco,vrf_slice,routed ECO on port registers (failed: setup -4.9 ps; hold -12.5 ps; slew 324 ps; taken out),-0.0049,,-0.0125,,,,8883,,partition-routing.rst
+grt-probe,huaihe_vrf,global route probe of 5 iterations on the first outline (overflow),,,,2751,,,,f865548,top-routing.rst
+route-a,huaihe_vrf,detailed route (failed DRT-0255 at the mirrored slices' pins),,,,0,,,,f865548,top-routing.rst
+route-b,huaihe_vrf,global route with channel repeaters (overflow after 10 iterations; stopped),-0.047,,,785,,,,840ff86,top-routing.rst
+route-1,huaihe_vrf,signoff run on GDS (failed; see signoff/pending),-0.427,-23.45,-0.046,0,1282,27902,65086,0e226d1,top-routing.rst
+scan-3,huaihe_vrf,scan shift on routed database (47 chains),,,,,,,,0e226d1,top-routing.rst
+flat-1,huaihe_vrf,flat timing func and shift at SS and FF (failed),-0.662,-27.465,-0.034,,,,,0e226d1,top-routing.rst

@@ -90,3 +90,71 @@ um, where those repeaters and the slices' channel-edge pins meet:
 and setup at the clock tree fell from -15 to -47 ps. The repeaters were
 taken out again, so the main run keeps the flow that routed globally without
 overflow, and the long links are left to repair after routing.
+
+First full pass
+---------------
+
+The slice was routed again with its spine-side pins on M4 (the run record
+"Routing of the partitions"), and the top was built against its views from
+synthesis on. Two more causes showed on the way. The wire from the clock
+tree to ``u_slice1``'s clock pin came out at 289 ps with global routing,
+against about 200 ps in the tree's estimate, because clock nets could use
+M4; they now route on M5 to M7, as the estimate assumes, which took hold at
+the slices' inputs from -99 to -82 ps. Repair after global routing then met
+some 2,000 slice inputs short of hold, and placed about 20 buffers a minute
+with incremental routing, which would have taken hours; it now repairs
+setup only, with a hold margin of -200 ps, and the crossbar's setup, -183 ps
+with global-route parasitics, was repaired there.
+
+Detailed routing was stopped after eight iterations:
+
+::
+
+    Number of violations = 21494, 8382, 8560, 2566, 1838, 1536, 1485, ..., 1282
+
+Most of the rest lie at the spine's centre, where the crossbar, the middle
+station and the load-return bus meet, and at its two ends under the bus's
+pins. The flow's own drop report stopped on the bottom row, whose ground
+rail lies on the die's edge (PSM-0069), so the final report now leaves drop
+to sign-off.
+
+The sign-off run of that layout (``signoff run signoff/huaihe_vrf.toml -j 8
+--record``) passed lock, rebuilt, placement, size, design, equivalence,
+parasitics, corners, bench, gate-level simulation, macros, power, coverage,
+constraints, exceptions, sdc and rtl, and failed:
+
+::
+
+    FAIL  structure    constant_output: scl_data[71]
+    FAIL  grid         connected/VSS: 171 pins and shapes are cut off
+    FAIL  electrical   slew/func/SS: 3008 pins over; worst wire6895/A 1.274 ns
+    FAIL  slack        setup/func/SS: -0.42746 ns, scan_in[40] to u_slice3/scan_in[1]
+                       hold/func/FF: -0.046165 ns, iss_uop[3] to u_issue.da_write_mask
+    FAIL  crossings    unlisted/func: 4 crossings with no [[crossing]] entry
+    FAIL  clocks       port_skew/func/SS/clk: 0.086664 ns, 90 of 1507 port registers over
+    FAIL  ir           drop/VDD: 7.4279 %, 52 mV at u_slice3; drop/VSS: not in one piece
+    FAIL  routing      33 rule items; 42 shorts among the bus's entry pins
+    FAIL  lvs          shorts and opens as in routing and grid
+
+The structure and crossings misses were entries missing from the
+configuration: ``scl_data[71]`` is 0 by the interface, and the reset
+synchronizers of ``vrf_rst`` had no ``[[crossing]]``. Both were added after
+the run. The others stand in ``signoff/pending`` with their figures.
+
+The project's own checks on the same layout: the scan shift passed through
+all 47 chains of the top (55 to 560 flops, 4,000 of the top's own flops and
+the partitions' chains through their ports); flat timing with both levels'
+netlists and parasitics gave
+
+::
+
+    flat_timing: func SS setup WNS -661.8 ps TNS -27465.0 ps, hold WNS -34.1 ps
+    flat_timing: func SS across partition boundaries: setup -661.8 ps, hold -11.4 ps
+    flat_timing: func FF setup WNS -425.7 ps, hold WNS -30.5 ps
+    flat_timing: shift SS setup WNS 818.0 ps, hold WNS -34.1 ps
+
+whose worst setup paths are the scan inputs; the clock report gave an
+insertion delay of 624 to 812 ps on ``clk`` (skew 189 ps) and 71.8% of the
+core covered by cells and partitions; the SLVT share was 10.5% of the top's
+cells. The port budgets of the partitions were not yet checked path by path
+against the flat timing, since its worst paths are the scan links.

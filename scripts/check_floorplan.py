@@ -147,8 +147,8 @@ def main():
     crowded = [m["name"] for m in macros for row in facts["rows"] if overlaps(m["box"], row, ROW_KEEPOUT_UM - 1e-3)]
     verdict.item("keepouts/rows", not crowded, f"{len(crowded)} macros with a row closer than {ROW_KEEPOUT_UM} um")
 
-    # starting utilization
-    if args.stat:
+    # starting utilization, which the specification sets for the partitions
+    if args.stat and args.level != "huaihe_vrf":
         cells, macro_area = synth_area(args.stat)
         core = facts["core"]
         blocks = sum((m["box"][2] - m["box"][0]) * (m["box"][3] - m["box"][1]) for m in macros)

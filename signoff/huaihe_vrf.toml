@@ -105,3 +105,27 @@ reason = "word held by the source until acknowledged, captured only on an edge o
 [[rebuilt]]
 committed = "signoff/huaihe_vrf.power.toml"
 built = "build/bumps/huaihe_vrf.power.toml"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst.u_core_sync.meta"]
+reason = "core reset from outside, taken through the two flops of vrf_sync on clk before it reaches any other register"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_rst.u_ring_sync.meta"]
+reason = "ring reset from outside, taken through the two flops of vrf_sync on ring_clk before it reaches any other register"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst.u_core_sync.q", "u_rst.u_ring_sync.q"]
+reason = "each domain's synchronized reset taken through the other domain's vrf_sync, so that the handshake resets hold while either reset is asserted"
+
+# The interface keeps bit 71 of the scalar result at 0.
+[[allow]]
+what = "constant_output"
+names = ["scl_data[71]"]
+reason = "scl_data[71] is defined as 0; the scalar tag takes bits 70 to 64"

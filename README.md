@@ -9,51 +9,64 @@ cluster. It is built in ASAP7 at 900 MHz as a top level (`huaihe_vrf`) with
 two hardened partitions, the lane slice (`vrf_slice`, four copies) and the
 mask partition (`vrf_mask`).
 
-![Placed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_placed.png)
+The design is **not signed off**. Both hardened partitions have been through
+the whole flow to GDS and the whole sign-off; the top has not passed it (see
+Status). Each level's sign-off figures are in `runs/signoff.csv`, and every
+miss stands in `signoff/pending` with its figure and cause.
 
-*The top after detailed placement (run place-1 of `runs/runs.csv`, commit
-10b41b5), with interim partition views.*
+## Status
 
-The design is **not signed off**. This checkout holds the RTL, the
-testbench, the constraints and the flow through detailed placement of every
-level. Scan insertion, clock trees, routing and the partitions' views are in
-the flow, but no level has a final routed database yet, so there is no GDS,
-no hand-off view and no full sign-off run; these are the next work.
+Sign-off state of each level, from `signoff run` on its routed GDS in both
+modes, `func` and `shift`:
+
+| Level | Verdict | What fails |
+|---|---|---|
+| `vrf_mask` | **SIGNOFF PASS** | nothing |
+| `vrf_slice` | FAIL, both misses pending | port skew 62.3 ps against 55.5 (one register beside the clock port); static drop 0.545% against 0.5% at one leaf clock buffer |
+| `huaihe_vrf` | FAIL, every miss pending | detailed routing left 1,282 violations at the spine's centre and ends, with 42 shorts; slew over the limit on 3,008 pins at SS (long unbuffered links across the die and the crossbar); setup -427 ps (scan inputs in functional mode) and hold -46 ps; port skew 86.7 ps; the bottom row's ground cut off at the die edge; static drop 7.4% against 2.5% |
+
+The mask partition passed every check in its sign-off run
+(`runs/partition-routing.rst`). The slice's second route, with its spine-side
+pins on M4 so that the mirrored slices' pins land on the top's tracks, missed
+two clock and grid checks in three attempts. The top is the first full pass:
+it routes globally without overflow (review row R10), its 47 scan chains
+shift through the hardened partitions, and its bench, coverage, mutants,
+equivalence and power pass; the rest is the next work (`runs/top-routing.rst`
+and `signoff/pending`). RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`): it
+has not changed since the bench reached 100% of lines and branches on every
+level, and a later RTL change needs a reason from a report, a review row or a
+failing test.
+
+![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_routed.png)
+
+*The top after detailed routing (run route-1 of the top in `runs/runs.csv`).*
 
 ## Targets and results
 
-Measured figures come from the bench on RTL (`signoff run signoff/huaihe_vrf.toml
---only design,bench`) and from placed databases with ideal clocks, so the
-timing figures are estimates; the register-file macro has a typical-only view.
+Bench figures come from the testbench on RTL and on the partitions' netlists
+in their sign-off runs. Timing, power and drop come from the routed layouts
+with extracted parasitics; the register-file macro has a typical-only view,
+so figures that involve it are estimates.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Operand bandwidth | ≥ 460.8 Gb/s | 460.85 Gb/s (354.5 on random tags) | bench `test=workload`, abffa0b |
-| Load-return bus latency | exactly 3 cycles | 3 | bench `test=workload`, abffa0b |
-| Compare to masked op | ≤ 5 cycles, no stall | 4 | bench `test=mask`, abffa0b |
-| Permute, read to write | ≤ 8 cycles | 7 (6 without a bank conflict) | bench `test=permute`, abffa0b |
-| Core clock, setup at SS | 1.111 ns | slice +72 ps, mask +114 ps, top +64.8 ps (placed, ideal clocks) | place-1, ca31ad4 / 10b41b5 |
-| Hold at SS and FF | ≥ 0 | not run | |
-| Ring clock | 5.0 ns, 2.0 ns port budgets | constrained; not timed after routing | |
-| Cells | slice 22,000, mask 10,000 (18,000 first planned), top 21,000 own (13,000 first planned) | 24,204, 10,190, 21,157 | synth-1 |
-| SLVT share | ≤ 28% | slice 14%, mask 18% (placed) | place-1 |
-| Outline | 1.6:1, long side east-west | 317.1 x 198.2 um, 1.600:1 | place-1 (top) |
-| Channels between partitions | ≤ 12 um | 10.8 um | place-1 (top) |
-| Starting utilization | 52% | slice 51.8%, mask 50.9% | place-1 |
-| Routing layers | slice M1-M6, mask M1-M5, top M1-M7 | set in the flows; not routed yet | |
-| Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | not run | |
-| Mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | mutants-2, abffa0b |
-| Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, shifted clean; mask had 605-606 with five chains, now seven | scan-1 |
-| Coverage | 90% of lines and branches | passed | CI |
-
-What is closed: the specification, the review table, the whole RTL at full
-size, the self-checking bench with its reference model, constraints for both
-modes at every level, placement of every level within 5% of the period, the
-four-state reset check, and the scan shift simulation of the slice (see
-`runs/scan-chains.rst`). What is open: the shift simulation of the mask
-partition with its seven chains and of the top, routed databases, GDS and
-the hand-off views, the full sign-off run of every level with its pending
-list, flat timing, hold, IR drop and RTL freeze.
+| Operand bandwidth | ≥ 460.8 Gb/s | 460.85 Gb/s (354.5 on random tags) | bench `test=workload`, every sign-off run |
+| Load-return bus latency | exactly 3 cycles | 3 | bench `test=workload` |
+| Compare to masked op | ≤ 5 cycles, no stall | 4 | bench `test=mask` |
+| Permute, read to write | ≤ 8 cycles | 7 (6 without a bank conflict) | bench `test=permute` |
+| Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +29.6 ps, top -427 ps (scan inputs) | sign-off runs, `runs/signoff.csv` |
+| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +0.9 ps, top -46 ps | sign-off runs |
+| Ring clock | 5.0 ns, 2.0 ns port budgets | met at every level | sign-off runs |
+| Flat timing across levels | setup and hold ≥ 0 | func SS: setup -662 ps (scan input into slice 3), hold -34 ps | `make huaihe_vrf-flat-timing` |
+| Cells | slice 22,000, mask 10,000, top 21,000 own | 24,188, 10,191, 21,157 (synthesis) | sign-off runs |
+| SLVT share | ≤ 28% | slice 13.5%, mask 16.8%, top 10.5% of cells (final netlists) | `make vt-share` |
+| Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 | top route-1 |
+| Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top route-1 |
+| Starting utilization | 52% | slice 52.3%, mask 52.3% of the core from synthesis | floorplan check |
+| Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | mask 0.165%, slice 0.545%, top 7.43% | sign-off runs |
+| Mutants | 85% of 30, 70% of 20 in control | mask 30 and 16, slice 28 and 19, top 30 and 18 | sign-off runs, `runs/mutants.rst` |
+| Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off runs |
+| Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, mask 504-505 and 55, top 47 chains of 55 to 560, all shifted clean | `make scan-shift-*` |
 
 ## Layout of the repository
 
@@ -70,17 +83,22 @@ list, flat timing, hold, IR drop and RTL freeze.
 
 ## Tools
 
-The project needs the `signoff` command (sign-off of every level), OpenROAD
-and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout and Python 3. The main targets are:
+The project needs the `signoff` command, which is the sign-off of every
+level, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
+`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The main
+targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants on RTL, the slice's flow through global placement with its checks, `signoff --early` on every level, and the floorplan check |
-| `make vrf_slice-place`, `make vrf_mask-place`, `make huaihe_vrf-place` | a level through global and detailed placement in `build/<level>/` (the top needs the partitions' views, or `TOP_VIEWS=interim`) |
-| `make fourstate` | four-state reset simulation in Icarus: no control output unknown after reset |
-| `make lint` | Verilator lint of the whole RTL |
-| `make scan-shift-vrf_slice`, `-vrf_mask`, `-huaihe_vrf` | flush a pattern through every scan chain of a stitched database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants on RTL, the slice's flow through global placement with its checks, `signoff --early` on every level, and the four-state reset check |
+| `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, then `make own-checks` |
+| `make own-checks` | the project's own checks on the final databases: four-state reset, flat timing, scan shift through every chain, clock report (utilization, insertion delay, skew), floorplan check and SLVT share |
+| `make vrf_slice-views`, `make vrf_mask-views` | a partition to GDS (with the port-clock ECO after routing) and its LEF and Liberty at SS, TT and FF, one corner a session |
+| `make huaihe_vrf-gds` | the top to GDS against the partitions' views (`TOP_VIEWS=interim` for placement before they exist) |
+| `make huaihe_vrf-flat-timing` | flat timing of both levels with each level's netlist and extracted parasitics, func and shift at SS and FF |
+| `make huaihe_vrf-bumps` | the bump feed points for the top's IR-drop check, `signoff/huaihe_vrf.power.toml` |
+| `make scan-shift-vrf_slice`, `-vrf_mask`, `-huaihe_vrf` | flush a pattern through every scan chain of a level's layout netlist |
+| `make fourstate`, `make lint` | four-state reset simulation in Icarus, Verilator lint |
 
 The test command is:
 

@@ -25,6 +25,6 @@ route-4-eco,vrf_slice,routed ECO on port registers (failed: setup -4.9 ps; hold 
 grt-probe,huaihe_vrf,global route probe of 5 iterations on the first outline (overflow),,,,2751,,,,f865548,top-routing.rst
 route-a,huaihe_vrf,detailed route (failed DRT-0255 at the mirrored slices' pins),,,,0,,,,f865548,top-routing.rst
 route-b,huaihe_vrf,global route with channel repeaters (overflow after 10 iterations; stopped),-0.047,,,785,,,,840ff86,top-routing.rst
-route-1,huaihe_vrf,signoff run on GDS (failed; see signoff/pending),-0.427,-23.45,-0.046,0,1282,27902,65086,0e226d1,top-routing.rst
+route-1,huaihe_vrf,signoff run on GDS (failed; see signoff/pending; 1283 router violations),-0.427,-23.45,-0.046,0,23381,27902,65086,0e226d1,top-routing.rst
 scan-3,huaihe_vrf,scan shift on routed database (47 chains),,,,,,,,0e226d1,top-routing.rst
 flat-1,huaihe_vrf,flat timing func and shift at SS and FF (failed),-0.662,-27.465,-0.034,,,,,0e226d1,top-routing.rst

@@ -135,6 +135,16 @@ constraints, exceptions, sdc and rtl, and failed:
     FAIL  ir           drop/VDD: 7.4279 %, 52 mV at u_slice3; drop/VSS: not in one piece
     FAIL  routing      33 rule items; 42 shorts among the bus's entry pins
     FAIL  lvs          shorts and opens as in routing and grid
+    FAIL  drc          23,381 markers, 23,164 of them V6.S.1-2-3 (45 nm)
+    FAIL  levels       vrf_slice: its own run says FAIL
+    SIGNOFF FAIL huaihe_vrf (not signed off): 19 passed; failed: structure,
+      crossings, grid, routing, ir, drc, lvs, slack, clocks, electrical, levels
+
+Almost all DRC markers are V6 spacing in the via stacks that join the top
+grid's M2 rails to its M7 straps: that connection uses pdngen's default cut
+pitch, where the partitions' M6 to M7 connections use 0.078 um. Bench,
+gate-level simulation, coverage (100% of lines and branches), mutants (30 of
+30, 18 of 20 in control) and power (427 mW) passed.
 
 The structure and crossings misses were entries missing from the
 configuration: ``scl_data[71]`` is 0 by the interface, and the reset

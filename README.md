@@ -23,7 +23,7 @@ modes, `func` and `shift`:
 |---|---|---|
 | `vrf_mask` | **SIGNOFF PASS** | nothing |
 | `vrf_slice` | FAIL, both misses pending | port skew 62.3 ps against 55.5 (one register beside the clock port); static drop 0.545% against 0.5% at one leaf clock buffer |
-| `huaihe_vrf` | FAIL, every miss pending | detailed routing left 1,282 violations at the spine's centre and ends, with 42 shorts; slew over the limit on 3,008 pins at SS (long unbuffered links across the die and the crossbar); setup -427 ps (scan inputs in functional mode) and hold -46 ps; port skew 86.7 ps; the bottom row's ground cut off at the die edge; static drop 7.4% against 2.5% |
+| `huaihe_vrf` | FAIL, every miss pending | detailed routing left 1,282 violations at the spine's centre and ends, with 42 shorts; slew over the limit on 3,008 pins at SS (long unbuffered links across the die and the crossbar); setup -427 ps (scan inputs in functional mode) and hold -46 ps; port skew 86.7 ps; the bottom row's ground cut off at the die edge; static drop 7.4% against 2.5%; 23,381 DRC markers, 23,164 of them V6 spacing in the grid's via stacks |
 
 The mask partition passed every check in its sign-off run
 (`runs/partition-routing.rst`). The slice's second route, with its spine-side

@@ -385,6 +385,28 @@ belongs to, to the DA cycle *t* in which a read was issued, or to the cycle
 the top and every output by a register in the partition, except the read
 commands, which drive the macros' pins directly.
 
+The budgets were held against flat timing of the first routed top, with
+each level's netlist and extracted parasitics (``make
+huaihe_vrf-flat-timing``, the run record "Routing of the top"). The worst
+slack through each partition's functional ports, scan ports aside, was:
+
+==============  ===================  ===================  ===================  ===================
+Partition       Inputs, setup SS     Inputs, hold FF      Outputs, setup SS    Outputs, hold SS
+==============  ===================  ===================  ===================  ===================
+``u_slice0``    +232.6 ps            +7.5 ps              +228.7 ps            -5.5 ps
+``u_slice1``    -87.2 ps             -7.9 ps              +166.7 ps            +21.1 ps
+``u_slice2``    +151.5 ps            +22.5 ps             +184.6 ps            -11.4 ps
+``u_slice3``    -269.4 ps            -0.0 ps              +138.9 ps            +12.8 ps
+``u_mask``      +46.4 ps             +2.2 ps              +475.6 ps            +44.3 ps
+==============  ===================  ===================  ===================  ===================
+
+The budgets hold inside the partitions. The misses lie in the top: the
+inputs of the two slices east of the spine arrive late over the long links
+from the west column, which the top has not yet buffered along the channel,
+and the western slices' outputs reach the crossbar's registers a little
+early. The budgets were left as they are, and the partitions' constraints
+and configurations were not changed.
+
 Common to both partitions:
 
 ==================  =====  ===================================================

@@ -166,5 +166,8 @@ netlists and parasitics gave
 whose worst setup paths are the scan inputs; the clock report gave an
 insertion delay of 624 to 812 ps on ``clk`` (skew 189 ps) and 71.8% of the
 core covered by cells and partitions; the SLVT share was 10.5% of the top's
-cells. The port budgets of the partitions were not yet checked path by path
-against the flat timing, since its worst paths are the scan links.
+cells. The same runs give the worst slack through each
+partition's functional ports, which the plan's section on partition ports
+lists: the budgets hold inside the partitions, the east slices' inputs miss
+setup by up to 269 ps over the long links, and the west slices' outputs miss
+hold by up to 11.4 ps at the crossbar.

@@ -205,6 +205,27 @@ puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps
 puts [format "flat_timing: %s %s across partition boundaries: setup %.1f ps, hold %.1f ps" \
     $mode $corner $cross_setup $cross_hold]
 puts "flat_timing: paths in $out/paths.rpt"
+
+# Port budgets: the worst slack through each partition's functional inputs
+# and outputs, scan ports aside, against which the partitions' budgets are
+# held
+foreach {instance level} $instances {
+    foreach direction {input output} {
+        set pins {}
+        foreach pin [get_pins -of_objects [get_cells $instance] -filter "direction == $direction"] {
+            if {![regexp {/(scan_\w+|clk|ring_clk)(\[\d+\])?$} [get_full_name $pin]]} {
+                lappend pins $pin
+            }
+        }
+        set slacks {}
+        foreach delay {max min} {
+            set path [lindex [find_timing_paths -path_delay $delay -through $pins] 0]
+            lappend slacks [expr {$path eq "" ? "none" : [format %.1f [get_property $path slack]]}]
+        }
+        puts [format "flat_timing: %s %s budget %s %ss (%d pins): setup %s ps, hold %s ps" \
+            $mode $corner $instance $direction [llength $pins] {*}$slacks]
+    }
+}
 if {$setup < 0} {
     fail "setup violated"
 }

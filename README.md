@@ -28,14 +28,15 @@ modes, `func` and `shift`:
 The mask partition passed every check in its sign-off run
 (`runs/partition-routing.rst`). The slice's second route, with its spine-side
 pins on M4 so that the mirrored slices' pins land on the top's tracks, missed
-two clock and grid checks in three attempts. The top is the first full pass:
+a clock check and a grid check in three attempts. The top is the first full pass:
 it routes globally without overflow (review row R10), its 47 scan chains
 shift through the hardened partitions, and its bench, coverage, mutants,
 equivalence and power pass; the rest is the next work (`runs/top-routing.rst`
-and `signoff/pending`). RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`): it
-has not changed since the bench reached 100% of lines and branches on every
-level, and a later RTL change needs a reason from a report, a review row or a
-failing test.
+and `signoff/pending`). RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`),
+which the bench covers to 100% of lines and branches on every level; a later
+RTL change needs a reason from a report, a review row or a failing test.
+`make signoff` has not yet run end to end from a clean checkout: the levels
+of this state were built stage by stage with the same targets.
 
 ![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_routed.png)
 
@@ -62,10 +63,11 @@ so figures that involve it are estimates.
 | SLVT share | ≤ 28% | slice 13.5%, mask 16.8%, top 10.5% of cells (final netlists) | `make vt-share` |
 | Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 | top route-1 |
 | Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top route-1 |
-| Starting utilization | 52% | slice 52.3%, mask 52.3% of the core from synthesis | floorplan check |
+| Starting utilization | 52% | slice 51.8%, mask 52.3% of the core from synthesis | floorplan check |
 | Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | mask 0.165%, slice 0.545%, top 7.43% | sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | mask 30 and 16, slice 28 and 19, top 30 and 18 | sign-off runs, `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off runs |
+| Clock trees (own report, SS, clk) | none stated | insertion slice 270-376 ps, mask 273-319 ps, top 624-812 ps; skew 107, 46 and 189 ps; utilization 57.3%, 64.0%, 71.8% with partitions | `make *-clock-report` |
 | Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, mask 504-505 and 55, top 47 chains of 55 to 560, all shifted clean | `make scan-shift-*` |
 
 ## Layout of the repository

@@ -82,3 +82,15 @@ max = 5
 [[goal]]
 figure = "bench_permute_cycles"
 max = 8
+
+# Outline, fixed at RTL freeze: both partitions at 52% starting utilization,
+# channels between partitions within 12 um, 1.6:1 with the long side east-west
+[[goal]]
+figure = "die_area_um2"
+max = 65100
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

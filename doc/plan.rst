@@ -178,6 +178,23 @@ station into a nine-entry FIFO in cycle *n*, and pop it into a load write
 register in cycle *n+9*, which writes at edge *n+10*. Notices are taken only
 while the cluster is out of reset and initialized.
 
+**Command copies.** Every slice holds every register, so each slice gets
+the same commands, and each its own registers so that no one driver spans
+the die. The copies are split by how early their inputs settle in DA. The
+read commands (``rd_en``, ``rd_row``) and the op's start (``opr_cap``,
+``ex_use``, ``ex_valid``, ``ex_wr``) come out of the arbitration within
+45 ps of the DA edge at SS in the placed top. Their registers stay in the
+west column, four copies of 32 bits, and cross the channel in RA against
+the slices' 550 ps input budget. So does ``kill``, whose input comes from
+the slices' parity flags through the west column. The other 59 bits
+(``opr_hit``, ``opr_bank``, ``ex_imm``, ``ex_op``, ``ex_vd``, ``ex_ew``,
+``ld_take``, ``ld_wr``, ``ld_vd``) settle 250 ps or more before the edge.
+One copy of their inputs crosses the channel in DA, and each slice's
+registers sit in the channel's rows beside its pins, one group for the two
+slices west of the spine and one for the two east of it. The channel's
+mouth then carries 191 command wires where the first routed top had 368
+(the run record "Routing of the top" found the mouth full).
+
 **Completion.** Every op completes in cycle *L+8*. ``cmp_retry`` is its kill.
 Scalar ops show their value on ``scl_data`` in the same cycle.
 
@@ -206,9 +223,11 @@ cycles, against the limit of eight.
 Load-return bus
 ---------------
 
-Three stations (entry at the south end of the spine, middle at the die
-centre, exit at the north end) register the 576-bit word at edges *e*, *e+1*
-and *e+2*. The stations have no reset. Their data flops are clock-gated by the
+Three stations (entry at the south end of the spine, middle, exit at the
+north end) register the 576-bit word at edges *e*, *e+1* and *e+2*. The
+middle station's lanes sit beside the load taps they feed, those of the
+northern slices near the exit station and those of the southern slices
+near the entry station. The stations have no reset. Their data flops are clock-gated by the
 valid bit of the word they take. The slices tap the middle station.
 
 Resets
@@ -280,9 +299,8 @@ centred on the mouth of the horizontal channel between the slice rows.
                       south edge: ldi_* (entry station)
 
 The orientations turn every slice's inner corner to the die centre, where the
-crossbar and the middle station sit. A slice has its permute, load-tap and
-parity pins on the edge facing the spine, near the corner at the die centre,
-and every other pin on the edge facing the channel. The mask partition has
+crossbar sits. A slice has its permute, load-tap and parity pins on the edge
+facing the spine, and every other pin on the edge facing the channel. The mask partition has
 its byte-enable and compare pins on the middle third of its east edge, at the
 channel's mouth, and every other pin on its west edge, facing the strip.
 
@@ -318,13 +336,32 @@ turn into the channel beside every west-to-east command. The wider gap
 gives those wires vertical tracks before the turn, and the channel gained
 four rows of tracks (the run record "Top placement").
 
-**Pins against edges.** The top's west edge (198 um) carries 262 signal
-pins, the issue, scalar, completion, ring, clock, reset and scan ports. The
-576 bits of ``ldi_*`` enter the south edge under the spine, 40 um wide, on M5
-(48 nm pitch, 833 tracks) and M7 (64 nm pitch, 625 tracks), which uses 40% of
-those tracks; ``ldo_*`` leave the north edge the same way. A slice's 401
-spine-side pins take the southern half of its east edge (43 um) on M4 and
-M6, a quarter of the tracks there.
+**Pins against edges.** The top's west edge (198 um) carries the issue,
+scalar, completion, ring, reset and most scan ports, with ``clk`` and
+``ring_clk`` at its middle, on the channel's line. Each scan port sits
+beside the end of the chain it serves: the 32 ports of the chains of
+``u_slice1`` and ``u_slice3`` at the channel's east end, on the east edge,
+and those of the top's chains that end among the stations and the crossbar
+on the north or south edge just west of the spine. The 576 bits of
+``ldi_*`` enter the south edge under the spine, 40 um wide, on M5 (48 nm
+pitch, 833 tracks) and M7 (64 nm pitch, 625 tracks), which uses 40% of
+those tracks, and no bus pin lies under an M7 strap; ``ldo_*`` leave the
+north edge the same way. A slice's 401 spine-side pins run along its whole
+spine edge (86 um) on M4, a quarter of its tracks: the permute pins in the
+half nearest the channel and the load taps in the half away from it.
+
+**Spine.** From each end inwards the spine holds a band of port buffers
+(4.32 um), the bus station, the middle station's lanes for the two slices
+on that side (beside their load taps) and two quarters of the crossbar,
+which reach the channel's edge beside the permute pins. Where the spine
+crosses the channel it has no rows and carries only wires: the crossbar's
+exchange between the north and south halves and the channel's traffic to
+the east slices. Each crossbar input crosses the channel's line once,
+through one buffer for the far half, and a control that serves every
+quarter has a buffer in each half. In the first routed top the quarters
+met at the die centre, and the gates that serve several quarters piled up
+at that corner, where the detailed router left 915 of its 1,282
+violations (the run record "Routing of the top").
 
 **Read path.** Of the 1111 ps cycle, 30 ps go to uncertainty, about 240 ps
 to the macro's access (218 ps with the 10% derate of its typical-only view)
@@ -340,20 +377,22 @@ Bus plan
 ===============  =======  ======================  ===================  ==========  ==============
 Bus              Width    Path                    Stations             Layers      Feedthroughs
 ===============  =======  ======================  ===================  ==========  ==============
-load-return      576      south edge to north     entry (south end of  M5, M7      none
+load-return      576      south edge to north     entry (south end of  M3, M5, M7  none
                           edge inside the spine   the spine), middle
-                                                  (die centre), exit
-                                                  (north end)
+                                                  (lanes beside the
+                                                  taps), exit (north
+                                                  end)
 load taps        4 x 128  middle station to each  registered in the    M4, M6      none
                           slice's spine edge      slice's load FIFO
 permute out      4 x 144  slices' spine edges to  crossbar input       M4, M6      none
                           the crossbar            registers
 permute back     4 x 128  crossbar to the slices  crossbar output      M4, M6      none
                                                   registers
-read commands    4 x 54   west strip through the  scheduler copies,    M4, M6      none
-                          channel to each slice   one per slice
-op commands      4 x 37   west strip through the  scheduler copies     M4, M6      none
-and loads                 channel
+read commands,   4 x 33   west strip through the  scheduler copies,    M4, M6      none
+op start, kill            channel to each slice   one per slice
+other op and     59       west strip through the  scheduler copies in  M4, M6      none
+load commands             channel, split beside   the channel, one per
+                          the slices' pins        slice
 byte enables     64 and   mask partition through  mask registers,      M4, M6      none
 and compares     64       the channel             slice registers
 parity and kill  4 and 5  slices to the west      scheduler registers  M4, M6      none

@@ -32,7 +32,8 @@ LEVELS = {
     },
     "huaihe_vrf": {
         "top_layer": "M7",
-        "edges": [(r"^ldi_", "S"), (r"^ldo_", "N"), (r".", "W")],
+        # scan ports sit beside the end of their chain, on any edge
+        "edges": [(r"^ldi_", "S"), (r"^ldo_", "N"), (r"^scan_(in|out)\[", "NSEW"), (r".", "W")],
         "macros": {"vrf_slice": (4, None), "vrf_mask": (1, {"R0", "MX", "MY", "R180"})},
         "orient": {"u_slice0": "R0", "u_slice1": "MY", "u_slice2": "MX", "u_slice3": "R180"},
         "scan": 47,
@@ -118,7 +119,7 @@ def main():
     for port in facts["ports"]:
         want = next(side for pattern, side in rules["edges"] if re.search(pattern, port["name"]))
         sides = {edge_of(shape["box"], facts["die"]) for shape in port["shapes"]}
-        if sides != {want}:
+        if len(sides) != 1 or not sides <= set(want):
             wrong.append(f"{port['name']} on {sorted(map(str, sides))}, wanted {want}")
     verdict.item("pins/sides", bool(facts["ports"]) and not wrong, f"{len(facts['ports'])} ports, {len(wrong)} off their edge" + (f": {wrong[0]}" if wrong else ""))
 

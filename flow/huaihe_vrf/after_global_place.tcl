@@ -19,3 +19,5 @@ foreach region [$block getRegions] {
 # regions and the die edge while the global placer runs, so the ports are
 # buffered only now, each buffer at its pin.
 buffer_ports
+
+source $::env(TOP_FLOW_DIR)/repeaters.tcl

@@ -4,11 +4,13 @@
 # has few pins above M3, and its long straight runs need the tracks: the
 # command buses through the channel (some 600 nets at the mouth in 10.8 um)
 # and, up the spine, the load-return bus and the crossbar's inputs, which
-# take every vertical layer. Those layers keep a smaller margin, the
-# vertical ones least. Region adjustments would serve the channel and the
+# take every vertical layer. Those layers keep a smaller margin. On M5 and
+# M7 a margin of 0.05 let global routing end without overflow at the
+# spine's centre, where the detailed router then left 915 violations, so
+# they keep 0.15. Region adjustments would serve the channel and the
 # spine alone, but the router turns them into capacities many times the
 # layer's tracks.
-foreach {layer adjustment} {M3 0.20 M4 0.10 M5 0.05 M6 0.10 M7 0.05} {
+foreach {layer adjustment} {M3 0.20 M4 0.10 M5 0.15 M6 0.10 M7 0.15} {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -96,7 +96,17 @@ export GPL_TIMING_DRIVEN = 0
 # routing instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_BUFFER_PORTS = 1
+# Repair keeps a fifth of the slew limit in hand: after the first repair
+# with none, legalization left 26 crossbar pins up to 27 ps over it.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/after_global_place.tcl
+export TOP_FLOW_DIR = $(TOP_FLOW)
+# Links between the west column, the channel and the spine get a repeater
+# every 50 um of their planned route (repeaters.tcl). At SS a BUFx4 stage
+# over 50 um of M4 or M6 takes about 30 ps and keeps the slew near a third
+# of the limit.
+export REPEATER_SPACING = 50
+export REPEATER_CELL = BUFx4_ASAP7_75t_L
 
 # Scan chains of the top's own flops, stitched ahead of pin placement so
 # that each scan port lands near its chain's end. Chains 0 to 6 are on clk

@@ -37,6 +37,11 @@ STRIP_MIN_WIDTH = 12.0
 # so partitions keep this much from the die edge.
 EDGE_MARGIN = 0.27
 
+# The rows keep two rows' height from the north and south die edges. A rail
+# on the die edge gets no via stack to the straps, which left the bottom
+# row's ground cut off.
+CORE_MARGIN_Y = 2 * ROW_HEIGHT
+
 
 def snap(value, grid):
     return round(round(value / grid) * grid, 4)
@@ -150,8 +155,10 @@ def tcl_text(result):
 
 
 def make_text(result):
+    x0, y0, x1, y1 = result["die"]
     die = " ".join(f"{value:.4f}" for value in result["die"])
-    return f"export DIE_AREA = {die}\nexport CORE_AREA = {die}\n"
+    core = " ".join(f"{value:.4f}" for value in (x0, y0 + CORE_MARGIN_Y, x1, y1 - CORE_MARGIN_Y))
+    return f"export DIE_AREA = {die}\nexport CORE_AREA = {core}\n"
 
 
 def main():

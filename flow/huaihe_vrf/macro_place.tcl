@@ -170,33 +170,26 @@ proc make_region { name members box } {
 # stop short of the edges that carry ports and leave a band of rows there.
 set port_band 4.32
 
-# Each spine region is as tall as its cells need at the spine's width and
-# a density: the stations are plain register rows, the crossbar's select
-# wiring needs room.
+# Each station region is as tall as its cells need at the spine's width
+# and a density of 0.45, since the stations are plain register rows.
 set station_density 0.45
-set crossbar_density 0.35
 set spine_width [expr { $spine_x1 - $spine_x0 }]
 set centre_y [expr { ($channel_y0 + $channel_y1) / 2.0 }]
 
 lassign [region_cells u_entry] members area
-set height [expr { $area / $station_density / $spine_width }]
-set y0 [expr { $die_y0 + $port_band }]
-make_region bus_entry $members [list $spine_x0 $y0 $spine_x1 [expr { $y0 + $height }]]
+set entry_y1 [expr { $die_y0 + $port_band + $area / $station_density / $spine_width }]
+make_region bus_entry $members [list $spine_x0 [expr { $die_y0 + $port_band }] $spine_x1 $entry_y1]
 
 lassign [region_cells u_exit] members area
-set height [expr { $area / $station_density / $spine_width }]
-set y1 [expr { $die_y1 - $port_band }]
-make_region bus_exit $members [list $spine_x0 [expr { $y1 - $height }] $spine_x1 $y1]
+set exit_y0 [expr { $die_y1 - $port_band - $area / $station_density / $spine_width }]
+make_region bus_exit $members [list $spine_x0 $exit_y0 $spine_x1 [expr { $die_y1 - $port_band }]]
 
-# The crossbar and the middle station serve the four slices around the die
-# centre, so they are split into four quarters of the spine's centre, each
-# beside its slice's spine-side pins. A cell goes to the slice whose pins
-# its register takes data from or drives, and a gate to the slice of the
-# registers that it feeds. The crossbar's inputs then cross the centre
-# once each, on their way to the other quarters. Placed as one block, its
-# select logic spread over the whole centre, and global routing needed
-# some 2,100 vertical tracks across it against about 1,500 (the bus and the
-# crossbar's inputs alone take about 1,100).
+# The crossbar and the middle station are split by the slice that each
+# cell serves. A cell goes to the slice whose pins its register takes data
+# from or drives, and a gate to the slice of the registers that it feeds.
+# Placed as one block, the crossbar's select logic spread over the whole
+# centre, and global routing needed some 2,100 vertical tracks across it
+# against about 1,500.
 proc is_register { inst } {
   return [string match {SDF*} [[$inst getMaster] getName]]
 }
@@ -318,28 +311,55 @@ foreach inst $members {
   }
 }
 
-# A net that leaves its quarter gets a buffer in each other quarter that it
-# reaches, which drives that quarter's loads. Each crossbar input then
-# crosses the centre once. Left to placement repair, its buffer tree
-# crossed it twice on average.
+# A net that leaves its quarter gets one buffer in each other quarter of
+# its own half and one buffer for the whole other half, each driving the
+# loads there. Every crossbar input then crosses the channel's line once.
+# With a buffer for each far quarter, the 576 inputs crossed it 932 times
+# in the first routed top. A control that serves every quarter, such as
+# the element width, gets a buffer in each half in the same way; left to
+# repair, its buffers formed one chain along the whole spine.
+proc half_of { name } {
+  return [expr { $name in {u_slice0 u_slice1} ? "north" : "south" }]
+}
 set fanout_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set fanout_buffers 0
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
-  if { $driver == "NULL" || ![dict exists $slice_of [$driver getInst]] } {
+  if { $driver == "NULL" || ![dict exists $in_centre [$driver getInst]]
+    || [string match ICG* [[[$driver getInst] getMaster] getName]] } {
     continue
   }
-  set home [dict get $slice_of [$driver getInst]]
+  set home ""
+  if { [dict exists $slice_of [$driver getInst]] } {
+    set home [dict get $slice_of [$driver getInst]]
+  }
   set away [dict create]
   foreach iterm [$net getITerms] {
     set load [$iterm getInst]
-    if { [$iterm isInputSignal] && [dict exists $slice_of $load] && [dict get $slice_of $load] != $home } {
-      dict lappend away [dict get $slice_of $load] $iterm
+    if { ![$iterm isInputSignal] || ![dict exists $slice_of $load] || [dict get $slice_of $load] == $home } {
+      continue
+    }
+    set slice [dict get $slice_of $load]
+    if { $home ne "" && [half_of $slice] == [half_of $home] } {
+      dict lappend away $slice $iterm
+    } else {
+      dict lappend away [half_of $slice] $iterm
     }
   }
-  dict for {slice pins} $away {
+  if { $home eq "" && [dict size $away] < 2 } {
+    continue
+  }
+  dict for {target pins} $away {
     if { [llength $pins] < 2 } {
       continue
+    }
+    # a half's buffer joins the quarter with more of its loads
+    if { $target in {north south} } {
+      set count [dict create]
+      foreach pin $pins {
+        dict incr count [dict get $slice_of [$pin getInst]]
+      }
+      set target [lindex [lsort -stride 2 -index 1 -integer -decreasing $count] 0]
     }
     incr fanout_buffers
     set buffer [odb::dbInst_create $block $fanout_master "u_xbar/fanout_$fanout_buffers"]
@@ -350,57 +370,167 @@ foreach net [$block getNets] {
       $pin disconnect
       $pin connect $branch
     }
-    dict set slice_of $buffer $slice
+    dict set slice_of $buffer $target
     lappend members $buffer
   }
 }
-puts "spine centre: $fanout_buffers buffers for loads in other quarters"
+puts "spine centre: $fanout_buffers buffers for loads in other quarters and halves"
 
-# Cells that serve no single slice, the clock gates and the sideband among
-# them, join the quarter with the least area.
-set dbu [$block getDbUnitsPerMicron]
-set quarters [dict create]
-foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
-  dict set quarters $name [list {} 0.0]
+# The middle station's lanes sit beside the slices' load taps, which lie
+# on the half of each spine edge away from the channel: the lanes of the
+# two northern slices under the exit station, those of the southern ones
+# over the entry station. The crossbar's quarters fill the spine from the
+# channel's edges to those bands, beside the permute pins. Cells that serve
+# no single slice, the clock gates and the sideband among them, join the
+# group with the least area.
+proc cell_area { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr { [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]
+}
+set groups [dict create]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3 north south} {
+  dict set groups $name [list {} 0.0]
 }
 set rest {}
 foreach inst $members {
-  if { [dict exists $slice_of $inst] } {
-    set name [dict get $slice_of $inst]
-    lassign [dict get $quarters $name] cells cell_area
-    set master [$inst getMaster]
-    dict set quarters $name [list [lappend cells $inst] \
-      [expr { $cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]]
+  set name [$inst getName]
+  if { [string match u_middle/* $name] } {
+    if { [dict exists $slice_of $inst] } {
+      set group [half_of [dict get $slice_of $inst]]
+    } else {
+      lappend rest [list $inst {north south}]
+      continue
+    }
+  } elseif { [dict exists $slice_of $inst] } {
+    set group [dict get $slice_of $inst]
   } else {
-    lappend rest $inst
+    lappend rest [list $inst {u_slice0 u_slice1 u_slice2 u_slice3}]
+    continue
   }
+  lassign [dict get $groups $group] cells area
+  dict set groups $group [list [lappend cells $inst] [expr { $area + [cell_area $inst] }]]
 }
-foreach inst $rest {
+foreach item $rest {
+  lassign $item inst choices
   set least ""
-  dict for {name quarter} $quarters {
-    if { $least == "" || [lindex $quarter 1] < [lindex [dict get $quarters $least] 1] } {
+  foreach name $choices {
+    if { $least == "" || [lindex [dict get $groups $name] 1] < [lindex [dict get $groups $least] 1] } {
       set least $name
     }
   }
-  lassign [dict get $quarters $least] cells cell_area
-  set master [$inst getMaster]
-  dict set quarters $least [list [lappend cells $inst] \
-    [expr { $cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu }]]
+  lassign [dict get $groups $least] cells area
+  dict set groups $least [list [lappend cells $inst] [expr { $area + [cell_area $inst] }]]
 }
 puts "spine centre: [llength $rest] of [llength $members] cells serve no single slice"
 
+lassign [dict get $groups north] cells area
+set height [expr { $area / $station_density / $spine_width }]
+make_region middle_north $cells [list $spine_x0 [expr { $exit_y0 - $height }] $spine_x1 $exit_y0]
+set north_y0 [expr { $exit_y0 - $height }]
+lassign [dict get $groups south] cells area
+set height [expr { $area / $station_density / $spine_width }]
+make_region middle_south $cells [list $spine_x0 $entry_y1 $spine_x1 [expr { $entry_y1 + $height }]]
+set south_y1 [expr { $entry_y1 + $height }]
+
 set spine_middle [expr { ($spine_x0 + $spine_x1) / 2.0 }]
-dict for {name quarter} $quarters {
-  lassign $quarter cells cell_area
-  set height [expr { $cell_area / $crossbar_density / ($spine_width / 2) }]
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+  lassign [dict get $groups $name] cells area
   set west [expr { [edge $name xMax] <= $spine_x0 + 1.0 }]
   set north [expr { [edge $name yMin] >= $centre_y }]
   set x0 [expr { $west ? $spine_x0 : $spine_middle }]
   set x1 [expr { $west ? $spine_middle : $spine_x1 }]
-  set y0 [expr { $north ? $centre_y : $centre_y - $height }]
-  set y1 [expr { $north ? $centre_y + $height : $centre_y }]
+  set y0 [expr { $north ? $channel_y1 : $south_y1 }]
+  set y1 [expr { $north ? $north_y0 : $channel_y0 }]
+  puts [format "quarter %s at %.2f density" $name [expr { $area / (($x1 - $x0) * ($y1 - $y0)) }]]
   make_region "centre_[string range $name 2 end]" $cells [list $x0 $y0 $x1 $y1]
 }
+
+# The spine keeps no rows where it crosses the channel. The crossbar's
+# gates that serve several quarters were pulled to the quarters' common
+# corner there, and 915 of the router's 1,282 violations lay in that
+# corner. It carries the channel's and the crossbar's wires across.
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [$box xMin]
+  set x1 [$box xMax]
+  if { [$box yMin] < [to_dbu $channel_y0] || [$box yMax] > [to_dbu $channel_y1]
+    || $x1 <= [to_dbu $spine_x0] || $x0 >= [to_dbu $spine_x1] } {
+    continue
+  }
+  set site [$row getSite]
+  set site_step [$site getWidth]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set name [$row getName]
+  odb::dbRow_destroy $row
+  set left [expr { ([to_dbu $spine_x0] - $x0) / $site_step }]
+  if { $left > 0 } {
+    odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $left $site_step
+  }
+  set start [expr { $x0 + int(ceil(([to_dbu $spine_x1] - $x0) / double($site_step))) * $site_step }]
+  set right [expr { ($x1 - $start) / $site_step }]
+  if { $right > 0 } {
+    odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $right $site_step
+  }
+  incr cut
+}
+puts "spine: $cut rows cut where it crosses the channel"
+
+# Command copies with slack to spare in DA sit in the channel beside the
+# pins they drive, one group for the two slices west of the spine and one
+# for the two east of it. A single copy of their inputs then crosses the
+# channel's mouth in DA, in place of four copies of their outputs in RA.
+# The read commands and the op's start, whose inputs settle within 45 ps of
+# the DA edge, stay in the west column (doc/plan.rst, Scheduler).
+set channel_rows $::env(MACRO_ROWS_HALO_Y)
+set late_copies {^u_sched\.(opr_hit|opr_bank|ex_imm|ex_op|ex_vd|ex_ew|ld_take|ld_wr|ld_vd)\[}
+set near {}
+set far {}
+foreach inst [$block getInsts] {
+  if { [$inst getGroup] != "NULL" || ![is_register $inst] } {
+    continue
+  }
+  if { ![regexp $late_copies [string map {\\ {}} [$inst getName]]] } {
+    continue
+  }
+  set output [[$inst findITerm QN] getNet]
+  set cells [list $inst]
+  set slice ""
+  set net $output
+  for {set depth 0} {$depth < 8 && $slice eq ""} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if { [[$load getMaster] getName] == "vrf_slice" } {
+        set slice [$load getName]
+      } elseif { [$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]] && [$load getGroup] == "NULL" } {
+        lappend cells $load
+        set next [[$load findITerm Y] getNet]
+      }
+    }
+    if { $slice ne "" || $next == "NULL" } {
+      break
+    }
+    set net $next
+  }
+  if { $slice eq "" } {
+    error "command copy [$inst getName] reaches no slice"
+  }
+  if { $slice in {u_slice0 u_slice2} } {
+    lappend near {*}$cells
+  } else {
+    lappend far {*}$cells
+  }
+}
+if { [llength $near] == 0 || [llength $far] == 0 } {
+  error "command copies: [llength $near] cells west of the spine, [llength $far] east"
+}
+set rows_y0 [expr { $channel_y0 + $channel_rows }]
+set rows_y1 [expr { $channel_y1 - $channel_rows }]
+make_region commands_west $near [list [expr { [edge u_slice0 xMin] + 12.0 }] $rows_y0 [expr { $spine_x0 - 1.0 }] $rows_y1]
+make_region commands_east $far [list [expr { $spine_x1 + 1.0 }] $rows_y0 [expr { [edge u_slice1 xMax] - 1.0 }] $rows_y1]
 
 # The global placer sees a partition inside a region only when the partition
 # belongs to the region's group, so u_mask joins the west column's.

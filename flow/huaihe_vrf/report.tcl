@@ -11,6 +11,34 @@ report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -forma
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_design_area
 
+# Slew limits and the partitions' port budgets after placement repair
+report_check_types -max_slew -max_capacitance -violators
+set slew_pins [sta::max_slew_violation_count]
+puts "placed: $slew_pins pins over the slew limit"
+foreach partition {u_slice0 u_slice1 u_slice2 u_slice3 u_mask} {
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects [get_cells $partition]] {
+    if { [regexp {/(clk|ring_clk|scan_[a-z]+.*|VDD|VSS)$} [get_full_name $pin]] } {
+      continue
+    }
+    if { [get_property $pin direction] == "input" } {
+      lappend inputs $pin
+    } else {
+      lappend outputs $pin
+    }
+  }
+  set slack {}
+  foreach {side pins} [list -to $inputs -from $outputs] {
+    set path [lindex [find_timing_paths $side $pins -path_delay max] 0]
+    if { $path eq "" } {
+      error "report: no path $side the ports of $partition"
+    }
+    lappend slack [get_property $path slack]
+  }
+  puts [format "placed: %-9s inputs %8.1f ps, outputs %8.1f ps" $partition {*}$slack]
+}
+
 # Cells and area by top-level instance, and the top's own utilization of
 # the rows outside the partitions
 set block [ord::get_db_block]

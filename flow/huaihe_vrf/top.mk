@@ -61,7 +61,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/plan/floo
 	$(TOP_ORFS) do-floorplan
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/after_global_place.tcl \
-		$(TOP_DIR)/scan_stitch.tcl
+		$(TOP_DIR)/repeaters.tcl $(TOP_DIR)/scan_stitch.tcl
 	$(TOP_ORFS) do-place
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/cts_post.tcl \

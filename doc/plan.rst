@@ -399,6 +399,27 @@ parity and kill  4 and 5  slices to the west      scheduler registers  M4, M6   
                           strip and back
 ===============  =======  ======================  ===================  ==========  ==============
 
+**Long links.** A top net between the west column, the channel and the
+spine that is longer than 60 um is routed in the plan over the tiles that
+hold rows, and gets a repeater every 50 um of that route, none at the
+channel's mouth or the spine's centre. At SS a stage of a BUFx4 and 50 um
+of M4 or M6 takes 50 to 60 ps with a slew near 35 ps, so the longest links,
+from the west column to the channel's east end (about 350 um), take about
+450 ps from the clock edge. Each class of link against its budget in the
+placed top (SS, ideal clocks, placement parasitics):
+
+==========================  ============  =========  =====================
+Link                        Budget        Slack      Route
+==========================  ============  =========  =====================
+read commands, far slices   550 ps        +109 ps    west column, channel
+read commands, near slices  550 ps        +444 ps    west column, channel
+op start, far slices        550 ps        +378 ps    west column, channel
+late command copies (DA)    one cycle     +264 ps    west column, channel
+byte enables, far slices    800 ps        +613 ps    mask's east edge,
+                                                     channel
+compare bits into the mask  800 ps        +660 ps    channel, mask's edge
+==========================  ============  =========  =====================
+
 The load-return bus and the permute traffic cross only in the spine, on
 orthogonal layers, and neither crosses a slice. The channel carries about 500
 east-west signals at its mouth, against about 740 tracks on M2, M4 and M6 in
@@ -414,6 +435,61 @@ rail, each bump modelled as several points on the M9 straps under its pad.
 The static IR-drop limit of 3% per rail is shared out as 0.5% inside a
 partition and 2.5% in the top, with 1.0 mW per SRAM macro, since the drops of
 the levels add.
+
+The top's grid is sized from the partitions' currents. In the first top
+sign-off run (427 mW at TT) each slice drew 103.6 mW, 148 mA at 0.7 V, the
+mask partition 2.0 mW and the top's own cells 10.8 mW. The drop analysis
+draws a partition's current at the centres of its supply pins, so a
+slice's 148 mA leave the top's grid on a line through the slice's middle,
+9.25 mA on each of its 16 M6 pins. The top's 17.5 mV lie between a bump and
+that line, in three steps.
+
+*Into the pins.* A slice pin is a 0.288 um M6 strap of 1.32 ohm/um, so each
+micrometre between the top's via and the pin's centre costs 12 mV; the
+first grid's nearest strap stood 1.9 um off and lost 11.6 mV there. Over
+the slices M7 therefore runs dense, 0.544 um straps at the minimum spacing
+of 0.072 um, a pair every 1.232 um, with one strap of each net 0.308 um
+from the slice's centre line in every orientation. Each crossing is a V6
+array of 7 x 4 cuts at 0.078 um pitch, and the step costs about 2 mV. The
+top routes nothing on M7 over the slices.
+
+*Across to the centre line, on M8.* The nearest M9 straps under the VDD
+pads lie 14 to 26 um from a slice's centre line, an effective length *L*
+of about 9.7 um with both sides in parallel, over the slice's height *H*
+of 90.7 um. With M8 at 0.40 ohm per square and a share *d* of its width
+given to one net, the drop is about *I* x rho x *L* / (*d* x *H*) = 6.3 mV /
+*d*. The deck allows M8 and M9 straps of at most 2.0 um, so VDD gets 2.0 um
+of every 5.0 um (*d* = 0.4, 16 mV estimated) and VSS 0.5 um, since the
+ground bumps' columns lie within 6 um of the slices' centre lines.
+
+*Along the line, on M9 and M7.* M9 repeats the M8 straps, so a 16 um pad
+covers three VDD or four VSS straps, and the vias between M7, M8 and M9
+(cut pitch 0.078 and 0.114 um) add 1 to 3 mV. Over the spine only every
+third M7 pair stays, which frees some 90 M7, 80 M5 and 100 M3 tracks for
+the bus and the crossbar. The spine's cells then drop up to 11 mV, below
+the slices.
+
+A grid trial on a copy of the first routed top, with that top's instance
+power and the feed points of ``scripts/bump_sources.py``, gave the drop by
+level on the path that carries the most current. The same set-up on the
+first grid reproduced sign-off's 52.0 mV.
+
+====================  =================  =================  =================
+Level                 First grid, VDD    New grid, VDD      New grid, VSS
+====================  =================  =================  =================
+M9 and V8             5.3 mV             0.1 mV             2.9 mV
+M8                    28.2 mV            12.6 mV            5.5 mV
+M7 and V7             6.0 mV             1.0 mV             4.1 mV
+V6 and the slice pin  12.5 mV            2.1 mV             1.4 mV
+Total                 52.0 mV (7.43%)    15.8 mV (2.26%)    14.0 mV (1.99%)
+====================  =================  =================  =================
+
+VDD would reach its limit at about 115 mW per slice, 11% above the first
+run's figure. The M2 to M7 via stacks use a cut pitch of 0.078 um and at
+most six cuts a row, which keeps V6 spacing and the M5 landing pads' width
+within the deck (23,164 V6 and 3,356 M5 width markers in the first run). The
+rows keep two rows' height from the north and south die edges, so that the
+outermost rails get their via stacks.
 
 Partition ports
 ---------------

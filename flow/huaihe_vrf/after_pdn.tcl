@@ -5,8 +5,9 @@
 # fifth of the vertical tracks, where the load-return bus and the
 # crossbar's inputs need all of them (global routing overflowed there by
 # about a tenth). The spine's cells draw little current, so only every
-# third strap pair stays there, with its vias. The slices and the west
-# column keep the full grid.
+# third strap pair stays there, with its vias. Their worst drop then rises
+# from 6 to 11 mV, still below the slices'. The slices and the west column
+# keep the full grid.
 
 source $::env(TOP_PLAN_TCL)
 

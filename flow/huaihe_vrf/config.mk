@@ -155,8 +155,7 @@ else
   export GDS_ALLOW_EMPTY = fakeregfile_32x46
 endif
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/before_final_report.tcl
-# The flow's own drop analysis stops on the unconnected ground of the
-# bottom row (PSM-0069), whose rail lies on the die's edge. Sign-off's grid
-# and ir checks judge the grid, so the final report leaves drop out.
+# The flow's own drop analysis feeds the grid over every M9 strap, which
+# reads far below sign-off's bumps, so the final report leaves drop out.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =

@@ -1,0 +1,97 @@
+Closure of the top
+==================
+
+The first full pass left the top failing eleven check groups. This record
+follows the fixes by cause, each judged at placement or global routing
+before the next detailed route. Placement figures come from ``make
+huaihe_vrf-report`` (SS, placement parasitics, ideal clocks); the work
+areas were trial copies of ``build/huaihe_vrf`` read against the slice's
+abstract with its spine pins spread along the whole edge (the run record
+"Routing of the partitions").
+
+Long links and command copies
+-----------------------------
+
+About 500 links ran from the west column to the far slices and the spine
+with a buffer at the driver only. Repair buffers a net along its Steiner
+tree, which for these crosses the mask partition or a slice, and the
+legalizer then moved the buffers to the nearest free rows. Three changes
+went in together:
+
+- ``repeaters.tcl`` routes every link between the west column, the channel
+  and the spine over a 4 um grid of tiles that hold rows, and puts a
+  repeater every 50 um of that route. The channel's mouth and the spine's
+  centre take none. It planned 604 links with 2,072 repeaters.
+- The command copies whose inputs settle early in DA sit in the channel
+  beside the pins they drive (doc/plan.rst, Scheduler). Nets crossing the
+  line of the slices' west edge fell from 628 to 410.
+- ``clk`` and ``ring_clk`` enter at the middle of the west edge, and the
+  scan ports of the east slices' chains at the channel's east end.
+
+The first placement with these missed setup by 541 ps in the crossbar: the
+element-width control drives some 500 loads along the spine, and repair had
+chained ten buffers along it. A buffer in each half for every control that
+serves all four quarters took the placed top to +104 ps.
+
+=============================  ==============  ==============  ==============
+Placed top                     first pass      links planned   spine bands
+=============================  ==============  ==============  ==============
+Setup, ideal clocks            -121 ps         +104 ps         +49 ps
+Pins over the slew limit       not measured    26              0
+Worst port slack, slice in     not measured    +157.6 ps       +108.9 ps
+Worst port slack, slice out    not measured    +104.4 ps       +49.1 ps
+=============================  ==============  ==============  ==============
+
+In flat timing of the first routed top the east slices' inputs had missed
+by 87 and 269 ps and 3,008 pins were over the slew limit.
+
+Spine
+-----
+
+The first routed top's 1,282 detailed-router violations were read from its
+route: 915 lay in a 5 x 10 um corner where the four crossbar quarters met
+at the die centre, under the centre pair of M7 straps, and 258 at the bus
+pins. In that corner 106 of 152 cells drove loads in two or more quarters;
+the placer pulled each such gate to the corner of its region nearest its
+loads. The 576 crossbar inputs crossed the channel's line 932 times,
+because each got a buffer in every far quarter. At the bus pins, 18 pins
+lay on an M7 strap that runs past the die edge, which the pin placer does
+not see, and the pins next to them could leave only under the strap.
+
+The spine now holds, from each end, the station, the middle station's
+lanes beside the load taps, and two crossbar quarters that reach the
+channel's edge; it has no rows where it crosses the channel. A crossbar
+input gets one buffer for the far half. No bus pin lies within 0.5 um of
+an M7 strap. M5 and M7 keep 0.15 of their tracks in global routing
+(0.05 before), so that it flags what the detailed router cannot do.
+
+Both used the clock tree of the first pass.
+
+====================================  ================  ================
+Global routing                        first pass        spine bands
+====================================  ================  ================
+Overflow                              0                 0
+Demand (GCell edges)                  894,091           786,210
+Setup after repair                    -482.1 ps         +20.5 ps
+Hold, FF                              -82.3 ps          -47.3 ps
+====================================  ================  ================
+
+Power grid
+----------
+
+The first top's drop (52 mV, 7.43%, at ``u_slice3``) was traced on a copy
+of its routed database, with the grid rebuilt, the instance power of its
+sign-off run and the same feed points; that set-up reproduced sign-off's
+figure to 0.1 mV. It built up on M8 (28.2 mV, running east-west to the
+slice's centre line) and in the slice's own M6 pin, whose nearest M7 strap
+stood 1.9 um from the pin's centre (11.6 mV). The grid now has 2.0 um VDD
+and 0.5 um VSS straps on M8 and M9 every 5 um, dense M7 over the slices
+with a strap of each net beside their centre lines, and M2 to M7 stacks at
+a 0.078 um cut pitch with at most six cuts a row. On the same copy it
+drops 15.8 mV on VDD (2.26%) and 14.0 mV on VSS (1.99%) against 17.5 mV
+(doc/plan.rst, Power). The kit's deck run on a GDS of the grid alone found
+no V6 spacing or M5 width markers (the first grid gave V6.S.1-2-3 there,
+and without the six-cut limit 9,288 M5.W.2). With the core two rows in from
+the north and south edges, ``check_power_grid`` passed on both nets. pdngen
+dropped VSS straps of 0.7 to 1.0 um beside the 2.0 um VDD straps without a
+message, so both nets are counted after each change.

@@ -347,8 +347,9 @@ on the north or south edge just west of the spine. The 576 bits of
 pitch, 833 tracks) and M7 (64 nm pitch, 625 tracks), which uses 40% of
 those tracks, and no bus pin lies under an M7 strap; ``ldo_*`` leave the
 north edge the same way. A slice's 401 spine-side pins run along its whole
-spine edge (86 um) on M4, a quarter of its tracks: the permute pins in the
-half nearest the channel and the load taps in the half away from it.
+spine edge (86 um) on M4, evenly one in four or five tracks, in the order
+of the heights of the cells they serve: the permute pins within 63 um of
+the channel and the load taps beyond 59 um.
 
 **Spine.** From each end inwards the spine holds a band of port buffers
 (4.32 um), the bus station, the middle station's lanes for the two slices

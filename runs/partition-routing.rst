@@ -121,3 +121,63 @@ longer describe the slice.
 
 The scan shift simulation of the routed mask partition passed with all
 seven chains (the run record "Scan chains and the shift simulation").
+
+Third route of the slice
+------------------------
+
+The two misses were traced to their causes, and the spine pins were spread
+for the top in the same run.
+
+*Port skew.* ``be_ex[11]`` is not beside the clock port (clk enters at
+(2.9, 0), the register sits at (75.0, 44.3)). The tree builder had left
+clusters of one register hanging on level-2 branch nets, one buffer short
+of the leaves, and ``be_ex[11]``, ``stage_be[14]`` and ``stage_be[77]`` sat
+on such a net about 60 ps early. The flow's own estimate after the tree
+already showed -55.9 ps for it, against -62.3 ps routed, so the earlier
+finding that the tree saw only 16 ps did not hold. ``slice_cts_post.tcl``
+now moves every register on a branch net to the nearest leaf buffer of
+that branch (six registers in this run) before ``cts_post.tcl``.
+
+*Drop.* Rows stop 2 um short of each macro, and an M5 strap that falls in
+that gap meets no rail, so beside macro columns 1 and 3 the row ends were
+fed from one side, 1.6 to 1.8 um away; ``clkbuf_2_0_0`` and
+``clkbuf_2_1_0`` (both BUFx12) stood on one such rail. ``slice_pdn.tcl``
+adds a strap pair 0.25 um inside any row end beside a macro with no pair
+within 0.8 um (four pairs).
+
+*Hold.* Repair aims 20 ps above zero (10 before), since flat timing reads
+hold inside the slice 4 to 6 ps worse than the slice alone. This cost
+about 2,700 more hold buffers and two points of utilization.
+
+*Spine pins.* With the whole east edge open, the pin placer still put 52
+pins in 5 um; ``slice_pins.tcl`` now deals the 401 pins evenly over the M4
+tracks of the core's height (23 or 24 in 5 um).
+
+*Global routing.* The router's first pass sent one branch clock net on a
+detour, which read 90 ps at FF during repair, and hold repair padded the
+byte-enable inputs for it, leaving setup at -2 ps once the net was routed
+again. ``slice_grt_post.tcl`` runs a setup-only pass once routing has
+settled (15 cells resized). Why the first pass takes the detour was not
+found.
+
+=========================  ==================  ==================
+``vrf_slice``              second route        third route
+=========================  ==================  ==================
+Port skew, SS / TT / FF    62.3 / 48.2 / 40.1  25.3 / 22.6 / 21.4
+Clock slew, TT             55.2 ps             50.5 ps
+Drop, VDD                  0.545%              0.467%
+Drop, VSS                  0.433%              0.433%
+Setup, func SS             +29.6 ps            +20.8 ps
+Hold, func FF              +0.9 ps             +15.0 ps
+Utilization                58.1%               60.3%
+Cells (hold buffers)       26,937 (1,279)      29,597 (3,976)
+Router violations, DRC     0, 0                0, 0
+Power                      103.6 mW            103.7 mW
+=========================  ==================  ==================
+
+The drop now peaks at a macro (3.27 mV against 3.5 mV). The sign-off run
+(``signoff run signoff/vrf_slice.toml -j 6 --record``) passed every check
+and failed only on the two pending rows, which now matched nothing; with
+the rows removed the slice is run again (``runs/signoff.csv``). Scan shift
+passed on all eight chains, and the floorplan, flow and early sign-off
+checks passed.

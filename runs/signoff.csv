@@ -46,16 +46,16 @@ vrf_slice,bench_permute_cycles,7
 vrf_slice,bench_power_from_ns,354.2
 vrf_slice,bench_power_to_ns,708.9
 vrf_slice,bench_random_tag_gbps,354.5
-vrf_slice,cell_area_um2,3459.05
+vrf_slice,cell_area_um2,3653.76
 vrf_slice,core_area_um2,8883.3
 vrf_slice,die_area_um2,9719.38
 vrf_slice,excepted_endpoints,136
 vrf_slice,exceptions,6
-vrf_slice,hold_slack_ns,0.00085
+vrf_slice,hold_slack_ns,0.01498
 vrf_slice,max_delays_ns,1.111
 vrf_slice,period_ns,1.111
-vrf_slice,power_mw,103.612
-vrf_slice,setup_slack_ns,0.029585
+vrf_slice,power_mw,103.749
+vrf_slice,setup_slack_ns,0.020793
 vrf_slice,synth_cells,24188
 vrf_slice,timed_endpoints,14630
-vrf_slice,wire_length_um,261383
+vrf_slice,wire_length_um,256165

@@ -23,11 +23,8 @@ STACK_SHARE = 0.80
 # Mask partition: a tall block in the west column, twice as high as wide.
 MASK_ASPECT = 2.0
 
-# Fraction of an edge given to the pins that cross the middle of the die:
-# the slice's permute and load pins from its south-east corner, which faces
-# the die centre, and the mask partition's byte enables and compare bits at
-# the channel's west mouth.
-SPINE_PIN_SHARE = 0.5
+# Fraction of the mask partition's east edge given to its byte enables and
+# compare bits, at the channel's west mouth.
 MOUTH_PIN_SHARE = 1.0 / 3.0
 
 MACRO = "fakeregfile_32x46"
@@ -155,8 +152,6 @@ def slice_plan(cells_um2, macros):
     top_bank_y = y0 + round_down(core_h - macro_h, step)
     bank_y = [top_bank_y - (BANKS - 1 - b) * bank_pitch for b in range(BANKS)]
 
-    spine_end = y0 + round_down(int(core_h * SPINE_PIN_SHARE), row_h)
-
     summary = (
         "# Synthesized cell area %.1f um2 and %d macros of %.1f um2 at %d%% utilization\n"
         "# give a core of %s x %s um.\n" % (cells_um2, macros, macro_w * macro_h / 1e6,
@@ -192,9 +187,10 @@ if {{$placed != {count}}} {{
 # pins
 #
 # Permute operands and results, load taps and the parity flag face the spine
-# (east), near the south-east corner, which faces the die centre. Every other
-# pin (control, byte enables and compare bits, ring, scan, clocks) faces the
-# horizontal channel (south).
+# (east). They are spread over the whole edge rather than its half nearest
+# the channel, which halves their density where the spine meets them. Every
+# other pin (control, byte enables and compare bits, ring, scan, clocks)
+# faces the horizontal channel (south).
 set spine {{}}
 set channel {{}}
 foreach bterm [[ord::get_db_block] getBTerms] {{
@@ -205,13 +201,12 @@ foreach bterm [[ord::get_db_block] getBTerms] {{
         lappend channel $name
     }}
 }}
-set_io_pin_constraint -pin_names $spine -region right:{spine_from}-{spine_to}
+set_io_pin_constraint -pin_names $spine -region right:*
 set_io_pin_constraint -pin_names $channel -region bottom:*
 """.format(summary=summary.rstrip("\n"),
            column_x=" ".join(um(x) for x in column_x),
            bank_y=" ".join(um(y) for y in bank_y),
-           macro=MACRO, count=BANKS * COLUMNS,
-           spine_from=um(y0), spine_to=um(spine_end))
+           macro=MACRO, count=BANKS * COLUMNS)
     return core_w, core_h, tcl
 
 

@@ -46,9 +46,11 @@ export PDN_TCL = flow/scripts/slice_pdn.tcl
 # scan flops in place of plain ones
 export POST_FLOORPLAN_TCL = flow/scripts/scan_replace.tcl
 
-# placement, with the scan chains stitched ahead of pin placement
+# placement, with the scan chains stitched ahead of pin placement and the
+# spine pins spread along their edge after it
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scripts/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL = flow/scripts/slice_pins.tcl
 export SCAN_CHAINS = clk 7 ring_clk 1
 export SCAN_CHAIN_FILE = $(WORK_HOME)/scan/chains.json
 export POST_DETAIL_PLACE_TCL = flow/scripts/connect_supplies.tcl
@@ -72,22 +74,29 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_max_diameter 10 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
-export POST_CTS_TCL = flow/scripts/cts_post.tcl
+export POST_CTS_TCL = flow/scripts/slice_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
 # Setup lost 35 ps between global routing and the extracted layout, so
 # repair aims 40 ps above zero.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN = 10
+# Hold at sign-off came out 9 ps under the repair's margin, and the top's
+# flat timing reads hold inside the slice 4 to 6 ps worse than the slice
+# alone, so repair aims 20 ps above zero.
+export HOLD_SLACK_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/slice_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/slice_grt_post.tcl
 
 # The flow does not see its hooks, so a changed hook reruns its stage.
 LEVEL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(LEVEL_RESULTS)/2_1_floorplan.odb: flow/scripts/scan_replace.tcl
 $(LEVEL_RESULTS)/3_1_place_gp_skip_io.odb: flow/scripts/scan_stitch.tcl
-$(LEVEL_RESULTS)/4_1_cts.odb: flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl $(LEVEL_SDC)
+$(LEVEL_RESULTS)/3_3_place_gp.odb: flow/scripts/slice_pins.tcl
+$(LEVEL_RESULTS)/4_1_cts.odb: flow/scripts/cts_pre.tcl flow/scripts/slice_cts_post.tcl \
+	flow/scripts/cts_post.tcl $(LEVEL_SDC)
+$(LEVEL_RESULTS)/5_1_grt.odb: flow/scripts/slice_grt.tcl flow/scripts/slice_grt_post.tcl
 
 # views for the top, one corner a session
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

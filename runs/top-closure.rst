@@ -76,6 +76,21 @@ Setup after repair                    -482.1 ps         +20.5 ps
 Hold, FF                              -82.3 ps          -47.3 ps
 ====================================  ================  ================
 
+The database above was taken through detailed routing (six threads,
+eight iterations) with the new grid of the next section:
+
+::
+
+    Number of violations = 17411, 5826, 5236, 505, 148, 83, 65, 61
+
+against 21,494 to 1,282 in the first pass. After two iterations only 14
+lay where the spine crosses the channel (the first pass ended with 915
+there); most lay in the crossbar quarters next to the channel's edges on
+M2 and M3, and they cleared in the next iterations. Of the 61 left, 44
+are shorts between M3 wires of the crossbar and the M3 pads of the via
+stacks under the spine's middle and eastern M7 straps (x 195 to 197 and
+211.8 um). The detailed router now runs up to 20 iterations.
+
 Power grid
 ----------
 
@@ -95,3 +110,43 @@ and without the six-cut limit 9,288 M5.W.2). With the core two rows in from
 the north and south edges, ``check_power_grid`` passed on both nets. pdngen
 dropped VSS straps of 0.7 to 1.0 um beside the 2.0 um VDD straps without a
 message, so both nets are counted after each change.
+
+Sign-off of the rehearsal
+-------------------------
+
+The routed database above, finished to GDS, went through a whole sign-off
+run (``signoff run signoff/huaihe_vrf.toml -j 6``, not recorded) with the
+first pass's clock tree. It was read against the slice's abstract written
+from its placed database, whose pins equal the routed one's but whose
+obstructions do not, so the macros check failed on the abstract.
+
+::
+
+    PASS  grid, ir, drc, goals, placement, mutants, bench, gatesim, equiv
+    OPEN  electrical  slew/func/SS: 39 pins over; worst _3682_/Y 0.3505 ns
+    FAIL  slack       setup/func/SS: -0.036311 ns, u_xbar/wide_q to perm_res[0]
+                      hold/func/SS: -0.069608 ns, u_slice3/perm_data[107] to
+                      u_xbar/element[1][235]; 228 of 9626 endpoints miss
+    OPEN  clocks      port_skew/func/SS/clk: 0.088689 ns, u_entry/valid early
+                      slew/func/TT: 147.82 ps, u_sched.rd_en[7]; 5 of 4000 pins
+    OPEN  routing     61 violations, 43 of them M3 shorts to VDD and VSS
+    OPEN  lvs         4 shorts, two of them to shapes inside u_slice0 and
+                      u_slice2 (the placed abstract's obstructions)
+
+========================  ==================  ==================
+Top sign-off              first pass          rehearsal
+========================  ==================  ==================
+Setup, func SS            -427 ps             -36 ps
+Hold, func SS / FF        n/a / -46 ps        -70 / -27 ps
+Pins over slew, SS        3,008               39
+Port skew, SS             86.7 ps             88.7 ps
+Drop, worst rail          7.43%               2.27% (15.9 mV)
+Grid, VSS                 171 pins cut off    connected
+DRC markers               23,381              0 judged
+Router violations         1,282               61
+Wire length               504,670 um          457,380 um
+========================  ==================  ==================
+
+The grid, drop and DRC rows were closed by the changes above and left
+``signoff/pending``, as did the slice's level and the scan outputs' setup.
+The clock tree, hold and the last routing violations are the next run.

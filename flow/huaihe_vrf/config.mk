@@ -130,18 +130,20 @@ export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC = $(SDC_FILE)
-export SETUP_SLACK_MARGIN = 20
+# Setup at the crossbar lost 56 ps between global routing and the
+# extracted layout, so repair aims 60 ps above zero.
+export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 15
 
 # Routing
 #
 # Overflow left after global routing goes to the detailed router, whose
-# DRC count judges it. The detailed router stops after eight iterations: its
-# violations fell from 21,494 to 1,485 in seven, most of them at the spine's
-# centre, and then by some 50 an iteration at three minutes each.
+# DRC count judges it. With the spine's bands its violations fell from
+# 17,411 to 61 in eight iterations, the last ones M3 wires against the via
+# stacks under the spine's middle M7 straps, so it may take 20.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/before_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_ARGS = -droute_end_iter 8 -drc_report_iter_step 2
+export DETAILED_ROUTE_ARGS = -droute_end_iter 20 -drc_report_iter_step 4
 
 # Finishing
 #

@@ -12,13 +12,13 @@ import floorplan  # noqa: E402
 
 # Pin sides in the partition's own (R0) frame, as the partitions' floorplans
 # set them: side, share of the edge from its south or west end, ports. A
-# slice faces the spine with the south half of its east edge, next to the
-# die centre, and the horizontal channel with its south edge. The mask
+# slice faces the spine with its whole east edge and the horizontal
+# channel with its south edge. The mask
 # partition faces the channel mouth with the middle third of its east edge
 # and the west strip with its west edge.
 SIDES = {
     "vrf_slice": [
-        ("east", (0.0, 0.5), r"perm_.*|ld_data|perr"),
+        ("east", (0.0, 1.0), r"perm_.*|ld_data|perr"),
         ("south", (0.0, 1.0), r".*"),
     ],
     "vrf_mask": [

@@ -75,6 +75,37 @@ every clock in every mode, with 5% OCV. Setup is closed at SS (0.63 V, 100 C)
 and hold at SS and FF. Flops and clock buffers are LVT. SLVT is used only
 where repair needs it and stays at or below 28% of cells at every level.
 
+**The top's clock tree.** ``clk`` enters at the middle of the west edge and
+runs on a trunk of BUFx12 buffers, one every 80 um, round the mask
+partition's nearer corner and along the channel to a hub where the channel
+crosses the spine. From the hub shared branches run west, to the spine's
+north and south, and to the east slices, and the mask partition has a
+branch of its own. Each register group (the strip's four quarters around
+the mask partition, the command copies in the channel, each station, each
+slice pair) ends in a tap, and the tree builder makes only the leaf trees
+below the taps and below the clock gates. A clock gate whose registers lie
+on both sides of the channel (the middle station's and the crossbar's)
+drives a chain and a tap on each side. ``cts_pre.tcl`` and
+``clock_tree.tcl`` build this from the partitions' boxes and the registers'
+names; ``ring_clk`` keeps the builder's tree.
+
+The target insertion delay is set by the partition register farthest from
+the port, since a partition's internal delay cannot change at the top. With
+the M5 wire estimate at SS a buffered run costs about 0.73 ps/um. The mask
+partition's pin lies 237 um past the hub, at about 450 ps, and its view
+adds 230 ps; the east slices' pins, at about 400 ps, add 246 ps. Every other
+branch is padded with BUFx4 buffers just ahead of its tap to within 12 ps
+of the latest. Of the 55.5 ps allowed for port skew, about 25 ps are kept
+for routing (routed clock wires in the slice came out up to 45 ps from the
+estimate) and about 10 ps for the corners, since branches are balanced at
+SS only, so port registers stay within 25 ps of the mean at the tree. All
+branches share the trunk, about 300 ps; the unshared 400 ps cost about
+40 ps between two groups with 5% OCV. An input port has no such credit,
+because the budget's reference register and the capturing register have
+separate clock paths, so each needs about 10% of the FF insertion plus its
+hold time and 8 ps of uncertainty, about 70 ps. Hold is repaired right
+after the tree, with the kit's delay cells freed for that step alone.
+
 Pipeline
 --------
 

@@ -91,6 +91,59 @@ are shorts between M3 wires of the crossbar and the M3 pads of the via
 stacks under the spine's middle and eastern M7 straps (x 195 to 197 and
 211.8 um). The detailed router now runs up to 20 iterations.
 
+Clock tree
+----------
+
+The first pass used the builder's tree: 624 to 812 ps of insertion, 189 ps
+of skew and 86.7 ps of port skew, with ``u_retire.cmp_retry`` earliest. The
+tree is now built by ``clock_tree.tcl`` (doc/plan.rst, Clocks and modes).
+It was developed on a copy of the first pass's placed database; port skew
+and hold are the flow's two-corner figures after the hold stage, insertion
+and skew from ``scripts/clock_report.tcl`` on the tree's estimated
+parasitics:
+
+=====================================  ===============  ============  ==========  ===========
+Tree, first pass's placement           clk insertion,   Port skew     Setup WNS   Hold WNS
+                                       skew             SS / FF
+=====================================  ===============  ============  ==========  ===========
+builder's tree                         639-810, 171 ps  82.7 / -      +20.1 ps    -51.6 ps
+a branch per register group            700-727, 27 ps   9.0 / 16.5    +18.9 ps    +14.0 ps
+shared branches at the channel's       662-697, 35 ps   17.8 / 10.1   +24.6 ps    +14.4 ps
+mouth and the hub
+=====================================  ===============  ============  ==========  ===========
+
+Three faults were found on the way. The builder skips a net that one of its
+own buffers drives (CTS-0105), so the taps are BUFx16f, a size it does not
+use. Pads placed after a tap made the balance run away (435 ps of port
+skew), so they go just ahead of it. And a register hanging on an upper
+level of the builder's tree is routed as a leaf on the signal layers: that
+was the first pass's 257 ps clock slew at ``u_sched.rd_row[58]``, on a net
+that ran 17, 60 and 60 um on M2 to M4. The scripted tree never puts a
+register on a net that drives tree cells. On that copy global routing
+overflowed by 130 at the channel's west mouth, where the trunk turns and
+the shared west branch ends.
+
+On the new floorplan the middle station and the crossbar each have one
+clock gate for registers on both sides of the channel, and the builder's
+tree below the middle station's gate spread its flops over 500 to 1,388 ps,
+which the balance then padded every branch up to. Each such gate now drives
+a chain and a tap on each side, balanced as branches of their own, and a
+pad takes the tap alone (a pad on the gate's output had delayed both
+sides). The tree of the final run:
+
+::
+
+    clock_tree: 118 pad buffers, target 732.5 ps
+    clock_tree: clk slow port skew 27.5 ps (limit 55.6), 0 of 1510 port registers over
+    clock_tree: clk fast port skew 26.9 ps (limit 55.6), 0 of 1510 port registers over
+    clock_report: huaihe_vrf clk 3916 registers, insertion 690.7 to 792.3 ps
+                  (mean 736.0), skew 101.5 ps
+
+Branch means lie between 722 and 761 ps. Most of the skew is in the command
+copies along the channel, which share one tap over 240 um (719 to 792 ps).
+Setup repair met its 60 ps margin, and the hold stage took hold from
+-72 ps (the bus's inputs) to +1.5 ps.
+
 Power grid
 ----------
 

@@ -117,12 +117,13 @@ export SCAN_CHAIN_FILE = $(TOP_BUILD)/scan/chains.json
 
 # Clock tree
 #
-# LVT buffers only, as in the partitions. Timing repair waits for
-# cts_post.tcl, which reads the constraints again once the tree sets the
-# port budgets' reference.
+# LVT buffers only, as in the partitions. cts_pre.tcl builds clk's trunk
+# and branches and passes the taps and the clock gates' nets to the builder
+# as -clk_nets, so it makes only the leaf trees below them; ring_clk keeps
+# the builder's tree. cts_post.tcl balances the branches, reads the
+# constraints again, repairs setup, then hold with the kit's delay cells.
 # Leaf clusters stay within 20 um, as in the slices. With the stock
-# clustering the registers of one station spread over 60 ps at SS, and the
-# load-return bus's inputs took 2,500 hold buffers at the spine's south end.
+# clustering the registers of one station spread over 60 ps at SS.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_max_diameter 20 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}

@@ -64,7 +64,7 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $
 		$(TOP_DIR)/repeaters.tcl $(TOP_DIR)/scan_stitch.tcl
 	$(TOP_ORFS) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/cts_post.tcl \
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/cts_post.tcl $(TOP_DIR)/clock_tree.tcl \
 		flow/constraints/huaihe_vrf.flow.sdc flow/constraints/huaihe_vrf.ports.sdc
 	$(TOP_ORFS) do-cts
 

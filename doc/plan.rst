@@ -395,6 +395,24 @@ met at the die centre, and the gates that serve several quarters piled up
 at that corner, where the detailed router left 915 of its 1,282
 violations (the run record "Routing of the top").
 
+The spine's vertical tracks across its 40 um, less those under the kept M7
+straps and their via stacks, against the demand where it crosses the
+channel, counted from the first routed top:
+
+=========  =======  ======  =====================  =========================
+Layer      Pitch    Tracks  Free of the grid       Routed at the channel's
+                                                   line, first top
+=========  =======  ======  =====================  =========================
+M3         36 nm    1,112   1,016                  669
+M5         48 nm    834     766                    577
+M7         64 nm    625     567                    442
+=========  =======  ======  =====================  =========================
+
+The least that must cross that line is the bus (576) and one wire for each
+crossbar input (576), about 1,190 wires with the rest, half of the 2,349
+free tracks; the first top routed 1,688 there, since its crossbar inputs
+crossed the line 932 times and its shared gates added some 150 more.
+
 **Read path.** Of the 1111 ps cycle, 30 ps go to uncertainty, about 240 ps
 to the macro's access (218 ps with the 10% derate of its typical-only view)
 and about 25 ps to the operand register's setup, which leaves about 815 ps

@@ -28,3 +28,9 @@ route-b,huaihe_vrf,global route with channel repeaters (overflow after 10 iterat
 route-1,huaihe_vrf,signoff run on GDS (failed; see signoff/pending; 1283 router violations),-0.427,-23.45,-0.046,0,23381,27902,65086,0e226d1,top-routing.rst
 scan-3,huaihe_vrf,scan shift on routed database (47 chains),,,,,,,,0e226d1,top-routing.rst
 flat-1,huaihe_vrf,flat timing func and shift at SS and FF (failed),-0.662,-27.465,-0.034,,,,,0e226d1,top-routing.rst
+route-5,vrf_slice,signoff run on GDS (passed; third route),0.021,0,0.015,0,0,29597,8883,f7eef71,partition-routing.rst
+place-2,huaihe_vrf,placement with planned repeaters and command copies (report),-0.541,,,,,,64738,c28be6a,top-closure.rst
+place-3,huaihe_vrf,placement with per-half crossbar control buffers (report),0.104,0,,,,,64738,c28be6a,top-closure.rst
+place-4,huaihe_vrf,placement with spine bands (report),0.049,0,,,,,64738,c28be6a,top-closure.rst
+route-2,huaihe_vrf,rehearsal signoff run on GDS (failed; 61 router violations; first pass's tree),-0.036,-0.095,-0.070,0,0,,64738,e261467,top-closure.rst
+flat-2,huaihe_vrf,flat timing of the rehearsal func SS (failed),-0.036,-0.186,-0.063,,,,,e261467,top-closure.rst

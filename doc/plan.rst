@@ -550,27 +550,28 @@ belongs to, to the DA cycle *t* in which a read was issued, or to the cycle
 the top and every output by a register in the partition, except the read
 commands, which drive the macros' pins directly.
 
-The budgets were held against flat timing of the first routed top, with
-each level's netlist and extracted parasitics (``make
-huaihe_vrf-flat-timing``, the run record "Routing of the top"). The worst
-slack through each partition's functional ports, scan ports aside, was:
+The budgets were held against flat timing of the routed top, with each
+level's netlist and extracted parasitics (``make huaihe_vrf-flat-timing``,
+the run record "Closure of the top", route-3). The worst slack through
+each partition's functional ports, scan ports aside, was:
 
 ==============  ===================  ===================  ===================  ===================
 Partition       Inputs, setup SS     Inputs, hold FF      Outputs, setup SS    Outputs, hold SS
 ==============  ===================  ===================  ===================  ===================
-``u_slice0``    +232.6 ps            +7.5 ps              +228.7 ps            -5.5 ps
-``u_slice1``    -87.2 ps             -7.9 ps              +166.7 ps            +21.1 ps
-``u_slice2``    +151.5 ps            +22.5 ps             +184.6 ps            -11.4 ps
-``u_slice3``    -269.4 ps            -0.0 ps              +138.9 ps            +12.8 ps
-``u_mask``      +46.4 ps             +2.2 ps              +475.6 ps            +44.3 ps
+``u_slice0``    +196.9 ps            +33.2 ps             +127.6 ps            -23.5 ps
+``u_slice1``    -16.5 ps             +32.4 ps             +111.5 ps            -17.8 ps
+``u_slice2``    +146.6 ps            +23.7 ps             +157.6 ps            +7.1 ps
+``u_slice3``    -11.8 ps             +26.4 ps             +101.7 ps            +10.6 ps
+``u_mask``      +190.6 ps            +27.2 ps             +408.0 ps            +60.6 ps
 ==============  ===================  ===================  ===================  ===================
 
-The budgets hold inside the partitions. The misses lie in the top: the
-inputs of the two slices east of the spine arrive late over the long links
-from the west column, which the top has not yet buffered along the channel,
-and the western slices' outputs reach the crossbar's registers a little
-early. The budgets were left as they are, and the partitions' constraints
-and configurations were not changed.
+With the planned repeaters the east slices' inputs came within 17 ps of
+their budget (they missed by 87 and 269 ps in the first routed top), and
+every input holds at FF. The northern slices' permute outputs reach the
+crossbar's input registers 18 to 24 ps early at SS, where the flat netlist
+sees the slice's own clock tree rather than its view's latency. The
+budgets were left as they are, and the partitions' constraints were not
+changed.
 
 Common to both partitions:
 

@@ -34,3 +34,6 @@ place-3,huaihe_vrf,placement with per-half crossbar control buffers (report),0.1
 place-4,huaihe_vrf,placement with spine bands (report),0.049,0,,,,,64738,c28be6a,top-closure.rst
 route-2,huaihe_vrf,rehearsal signoff run on GDS (failed; 61 router violations; first pass's tree),-0.036,-0.095,-0.070,0,0,,64738,e261467,top-closure.rst
 flat-2,huaihe_vrf,flat timing of the rehearsal func SS (failed),-0.036,-0.186,-0.063,,,,,e261467,top-closure.rst
+route-3,huaihe_vrf,signoff run on GDS (failed: hold -14.7 ps SS; slew 24 pins; clock slew 15 pins),0.023,0,-0.0147,0,0,29266,64738,c317071,top-closure.rst
+flat-3,huaihe_vrf,flat timing func and shift at SS and FF (failed),-0.0165,-0.0368,-0.0235,,,,,c317071,top-closure.rst
+clean-1,vrf_slice,make vrf_slice-signoff from a clean checkout (SIGNOFF PASS; same figures as route-5),0.021,0,0.015,0,0,29597,8883,168d904,top-closure.rst

@@ -203,3 +203,81 @@ Wire length               504,670 um          457,380 um
 The grid, drop and DRC rows were closed by the changes above and left
 ``signoff/pending``, as did the slice's level and the scan outputs' setup.
 The clock tree, hold and the last routing violations are the next run.
+
+Final run (route-3)
+-------------------
+
+The top was taken again from synthesis with the slice's third route, the
+floorplan, grid and clock tree above, and repair aiming 60 ps above zero
+for setup. Global routing ended without overflow (797,367 GCell edges of
+demand), with setup at +60.2 ps and hold at -1.9 ps, and the detailed
+router reached no violations in its 17th iteration:
+
+::
+
+    Number of violations = 16202, 5144, 4645, 503, 219, 119, 70, 36, 31,
+                           31, 30, 30, 8, 8, 2, 2, 0
+
+The routed ECO stage (``route_eco.tcl``), written for the rehearsal's last
+violations, found nothing to do. The sign-off run (``signoff run
+signoff/huaihe_vrf.toml -j 6 --record``):
+
+::
+
+    PASS  grid, ir, routing, lvs, macros, placement, equiv, crossings,
+          bench, gatesim, coverage, mutants, power, constraints, sdc
+    FAIL  slack       hold/func/SS: -0.014706 ns, u_entry/word[566] to
+                      u_middle/word[566]; 195 of 9625 endpoints miss
+                      hold/func/FF: -5.8e-05 ns, u_issue.da_use[1] to
+                      u_sched.opr_cap[4]; 2 endpoints
+    OPEN  electrical  slew/func/SS: 24 pins over; worst _4153_/Y 0.4051 ns
+    FAIL  clocks      slew/func/TT: 158.91 ps, u_sched.rd_en[7]; 15 of 4000
+
+Setup, port skew, routing and LVS left ``signoff/pending``. The three
+misses have these causes, and the flow after route-3 carries a fix for
+each:
+
+- *Hold.* The middle station's southern lanes sit beside the entry
+  station, so the bus's first hop is short, and at SS the 5% derates on
+  two clock paths of some 730 ps outweigh it. The hold stage after the
+  tree left +1.5 ps on estimated parasitics; repair after global routing
+  repaired setup only; it now repairs hold to 10 ps above zero as well.
+- *Slew.* ``rd_en[13]`` to ``u_slice3`` (405 ps) was one of the 58 links
+  that the repeater plan left to repair: global placement had left its
+  driver over the mask partition's edge, where no tile holds rows, and the
+  plan's route search started there. It now starts from the nearest tile
+  that a route may pass. The crossbar's 22 pins were up to 35 ps over
+  after repair with a 20% slew margin, which is now 30%.
+- *Clock slew.* The command copies in the channel and the registers in
+  the gap beside the mask partition formed one register group with one
+  tap (719 to 792 ps at the tree), whose leaf tree spans 260 um; the
+  builder's long-wire repair left ``u_sched.rd_en[7]`` on an upper net of
+  it, driven from the channel 100 um away. The gap, the channel's western
+  half and its eastern half are now groups of their own.
+
+===========================  ==============  ==============  ==============
+Top sign-off                 first pass      rehearsal       route-3
+===========================  ==============  ==============  ==============
+Setup, func SS               -427 ps         -36 ps          met
+Hold, func SS / FF           n/a / -46 ps    -70 / -27 ps    -14.7 / -0.06
+Pins over slew, SS           3,008           39              24
+Port skew, SS                86.7 ps         88.7 ps         met
+Clock slew, TT (pins over)   257 ps (9)      148 ps (5)      159 ps (15)
+Router violations            1,282           61              0
+LVS shorts                   42              4               0
+Drop, worst rail             7.43%           2.27%           within 2.5%
+===========================  ==============  ==============  ==============
+
+Flat timing of route-3 with every level's netlist and sign-off parasitics
+(``make huaihe_vrf-flat-timing``) gave, at func SS, setup -16.5 ps (a read
+command into ``u_slice1``) and hold -23.5 ps (``u_slice0``'s permute
+outputs into the crossbar), and at func FF hold -0.1 ps; it was -661.8 ps
+and -34.1 ps in the first pass. The partitions' port slacks are in
+doc/plan.rst (Partition ports). Scan shift passed on all 47 chains, the
+floorplan check passed, the SLVT share is 10.4% of the top's cells, and the
+clock report on the routed top gave insertion 658.5 to 767.2 ps (mean
+701.6) and 108.8 ps of skew.
+
+The slice's third route was also rebuilt from a clean checkout with ``make
+vrf_slice-signoff``; its sign-off passed with the same setup, hold, wire
+length, cell area and power as the build it replaced.

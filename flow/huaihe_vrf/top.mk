@@ -73,8 +73,14 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/cts_pre.tcl $(TO
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/before_global_route.tcl
 	$(TOP_ORFS) do-grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+# The routed ECO takes out the supply via stacks that the router's last
+# violations touch.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/route_eco.tcl
 	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ECO_INPUT=$(TOP_RESULTS)/5_route.odb ECO_OUTPUT=$(TOP_RESULTS)/5_4_eco.odb \
+		ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/huaihe_vrf/base/5_route_drc.rpt \
+		openroad -exit -no_init -no_splash $(TOP_DIR)/route_eco.tcl
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/before_final_report.tcl
 	$(TOP_ORFS) do-finish do-gds

@@ -9,10 +9,11 @@ cluster. It is built in ASAP7 at 900 MHz as a top level (`huaihe_vrf`) with
 two hardened partitions, the lane slice (`vrf_slice`, four copies) and the
 mask partition (`vrf_mask`).
 
-The design is **not signed off**. Both hardened partitions have been through
-the whole flow to GDS and the whole sign-off; the top has not passed it (see
-Status). Each level's sign-off figures are in `runs/signoff.csv`, and every
-miss stands in `signoff/pending` with its figure and cause.
+The design is **not signed off** at the top. Both hardened partitions pass
+the whole sign-off (`vrf_slice` also from a clean checkout); the top fails
+three checks (see Status). Each level's sign-off figures are in
+`runs/signoff.csv`, and every miss stands in `signoff/pending` with its
+figure and cause.
 
 ## Status
 
@@ -22,25 +23,22 @@ modes, `func` and `shift`:
 | Level | Verdict | What fails |
 |---|---|---|
 | `vrf_mask` | **SIGNOFF PASS** | nothing |
-| `vrf_slice` | FAIL, both misses pending | port skew 62.3 ps against 55.5 (one register beside the clock port); static drop 0.545% against 0.5% at one leaf clock buffer |
-| `huaihe_vrf` | FAIL, every miss pending | detailed routing left 1,282 violations at the spine's centre and ends, with 42 shorts; slew over the limit on 3,008 pins at SS (long unbuffered links across the die and the crossbar); setup -427 ps (scan inputs in functional mode) and hold -46 ps; port skew 86.7 ps; the bottom row's ground cut off at the die edge; static drop 7.4% against 2.5%; 23,381 DRC markers, 23,164 of them V6 spacing in the grid's via stacks |
+| `vrf_slice` | **SIGNOFF PASS** | nothing |
+| `huaihe_vrf` | FAIL, every miss pending | hold -14.7 ps at SS on the load-return bus's first station hop (-0.06 ps at FF); 24 pins over the slew limit at SS (one read-command link the repeater plan skipped, 22 crossbar pins up to 35 ps over); clock slew 159 ps at TT on 15 pins of one leaf tree |
 
-The mask partition passed every check in its sign-off run
-(`runs/partition-routing.rst`). The slice's second route, with its spine-side
-pins on M4 so that the mirrored slices' pins land on the top's tracks, missed
-a clock check and a grid check in three attempts. The top is the first full pass:
-it routes globally without overflow (review row R10), its 47 scan chains
-shift through the hardened partitions, and its bench, coverage, mutants,
-equivalence and power pass; the rest is the next work (`runs/top-routing.rst`
-and `signoff/pending`). RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`),
-which the bench covers to 100% of lines and branches on every level; a later
-RTL change needs a reason from a report, a review row or a failing test.
-`make signoff` has not yet run end to end from a clean checkout: the levels
-of this state were built stage by stage with the same targets.
+The top's route-3 (`runs/top-closure.rst`) has the repeater plan for the
+long links, the command copies beside the slices' pins, the spine's bands
+and the scripted clock tree; it routes with no router violations, and its
+grid, drop, DRC, LVS, setup and port skew pass. The fixes for its three
+misses are in the flow and have not yet been run to sign-off. RTL freeze
+is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`), which the
+bench covers to 100% of lines and branches on every level. `make signoff`
+has not run end to end from a clean checkout: its slice part
+(`make vrf_slice-signoff`) has, and reproduced the signed-off slice.
 
 ![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_routed.png)
 
-*The top after detailed routing (run route-1 of the top in `runs/runs.csv`).*
+*The top after detailed routing (run route-3 of the top in `runs/runs.csv`).*
 
 ## Targets and results
 
@@ -55,19 +53,19 @@ so figures that involve it are estimates.
 | Load-return bus latency | exactly 3 cycles | 3 | bench `test=workload` |
 | Compare to masked op | ≤ 5 cycles, no stall | 4 | bench `test=mask` |
 | Permute, read to write | ≤ 8 cycles | 7 (6 without a bank conflict) | bench `test=permute` |
-| Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +29.6 ps, top -427 ps (scan inputs) | sign-off runs, `runs/signoff.csv` |
-| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +0.9 ps, top -46 ps | sign-off runs |
+| Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +20.8 ps, top +23.1 ps | sign-off runs, `runs/signoff.csv` |
+| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +15.0 ps, top -14.7 ps at SS (-0.06 ps at FF) | sign-off runs |
 | Ring clock | 5.0 ns, 2.0 ns port budgets | met at every level | sign-off runs |
-| Flat timing across levels | setup and hold ≥ 0 | func SS: setup -662 ps (scan input into slice 3), hold -34 ps | `make huaihe_vrf-flat-timing` |
+| Flat timing across levels | setup and hold ≥ 0 | func SS: setup -16.5 ps (read command into slice 1), hold -23.5 ps (slice 0's permute outputs); func FF: hold -0.1 ps | `make huaihe_vrf-flat-timing` on top route-3 |
 | Cells | slice 22,000, mask 10,000, top 21,000 own | 24,188, 10,191, 21,157 (synthesis) | sign-off runs |
-| SLVT share | ≤ 28% | slice 13.5%, mask 16.8%, top 10.5% of cells (final netlists) | `make vt-share` |
-| Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 | top route-1 |
-| Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top route-1 |
+| SLVT share | ≤ 28% | slice 12.3%, mask 16.8%, top 10.4% of cells (final netlists) | `make vt-share` |
+| Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 (65,086 um2) | top route-3 |
+| Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top route-3 |
 | Starting utilization | 52% | slice 51.8%, mask 52.3% of the core from synthesis | floorplan check |
-| Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | mask 0.165%, slice 0.545%, top 7.43% | sign-off runs |
+| Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | mask 0.165%, slice 0.467%, top 2.27% | sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | mask 30 and 16, slice 28 and 19, top 30 and 18 | sign-off runs, `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off runs |
-| Clock trees (own report, SS, clk) | none stated | insertion slice 270-376 ps, mask 273-319 ps, top 624-812 ps; skew 107, 46 and 189 ps; utilization 57.3%, 64.0%, 71.8% with partitions | `make *-clock-report` |
+| Clock trees (own report, SS, clk) | none stated | insertion slice 302-365 ps, mask 273-319 ps, top 659-767 ps; skew 64, 46 and 109 ps; port skew at sign-off slice 25.3 ps, top 39.4 ps (limit 55.5); utilization 59.5%, 64.0%, 72.3% with partitions | `make *-clock-report`, sign-off runs |
 | Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, mask 504-505 and 55, top 47 chains of 55 to 560, all shifted clean | `make scan-shift-*` |
 
 ## Layout of the repository
@@ -95,7 +93,7 @@ targets are:
 | `make ci` | the test command: lock, design, bench, coverage and mutants on RTL, the slice's flow through global placement with its checks, `signoff --early` on every level, and the four-state reset check |
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, then `make own-checks` |
 | `make own-checks` | the project's own checks on the final databases: four-state reset, flat timing, scan shift through every chain, clock report (utilization, insertion delay, skew), floorplan check and SLVT share |
-| `make vrf_slice-views`, `make vrf_mask-views` | a partition to GDS (with the port-clock ECO after routing) and its LEF and Liberty at SS, TT and FF, one corner a session |
+| `make vrf_slice-views`, `make vrf_mask-views` | a partition to GDS and its LEF and Liberty at SS, TT and FF, one corner a session |
 | `make huaihe_vrf-gds` | the top to GDS against the partitions' views (`TOP_VIEWS=interim` for placement before they exist) |
 | `make huaihe_vrf-flat-timing` | flat timing of both levels with each level's netlist and extracted parasitics, func and shift at SS and FF |
 | `make huaihe_vrf-bumps` | the bump feed points for the top's IR-drop check, `signoff/huaihe_vrf.power.toml` |

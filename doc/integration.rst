@@ -10,8 +10,12 @@ Placement in the core
 ---------------------
 
 The cluster is a 322.7 x 201.7 um rectangle, long side east-west. The issue,
-scalar, completion, ring, clock, reset and scan ports are on the west edge,
-facing the scheduler and the integer core. The load-return bus enters on the
+scalar, completion, ring, clock and reset ports are on the west edge,
+facing the scheduler and the integer core, with ``clk`` and ``ring_clk`` at
+its middle. Scan ports sit beside the ends of their chains: most on the
+west edge, those of the chains of the two eastern slices on the east edge
+at the channel's end (y 95 to 107 um), and a few of the top's chains on the
+north and south edges just west of the bus pins. The load-return bus enters on the
 south edge under the spine (``ldi_*``) and leaves on the north edge
 (``ldo_*``), so the load-store unit should sit south of the cluster and the
 floating-point cluster north of it. The bus is registered at entry and exit.

@@ -37,3 +37,4 @@ flat-2,huaihe_vrf,flat timing of the rehearsal func SS (failed),-0.036,-0.186,-0
 route-3,huaihe_vrf,signoff run on GDS (failed: hold -14.7 ps SS; slew 24 pins; clock slew 15 pins),0.023,0,-0.0147,0,0,29266,64738,c317071,top-closure.rst
 flat-3,huaihe_vrf,flat timing func and shift at SS and FF (failed),-0.0165,-0.0368,-0.0235,,,,,c317071,top-closure.rst
 clean-1,vrf_slice,make vrf_slice-signoff from a clean checkout (SIGNOFF PASS; same figures as route-5),0.021,0,0.015,0,0,29597,8883,168d904,top-closure.rst
+clean-2,vrf_mask,make vrf_mask-signoff from a clean checkout (SIGNOFF PASS; same figures as its recorded run),0.013,0,0.006,0,0,11175,3245,168d904,top-closure.rst

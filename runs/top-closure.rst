@@ -278,6 +278,8 @@ floorplan check passed, the SLVT share is 10.4% of the top's cells, and the
 clock report on the routed top gave insertion 658.5 to 767.2 ps (mean
 701.6) and 108.8 ps of skew.
 
-The slice's third route was also rebuilt from a clean checkout with ``make
-vrf_slice-signoff``; its sign-off passed with the same setup, hold, wire
-length, cell area and power as the build it replaced.
+Both partitions were also rebuilt from a clean checkout, with ``make
+vrf_slice-signoff`` and ``make vrf_mask-signoff``. Both sign-off runs passed
+with the same setup, hold, wire length, cell area and power as the builds
+they replaced. The top's part of ``make signoff`` was not run from a clean
+checkout.

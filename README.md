@@ -33,8 +33,9 @@ grid, drop, DRC, LVS, setup and port skew pass. The fixes for its three
 misses are in the flow and have not yet been run to sign-off. RTL freeze
 is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`), which the
 bench covers to 100% of lines and branches on every level. `make signoff`
-has not run end to end from a clean checkout: its slice part
-(`make vrf_slice-signoff`) has, and reproduced the signed-off slice.
+has not run end to end from a clean checkout: its partition parts
+(`make vrf_slice-signoff`, `make vrf_mask-signoff`) have, and reproduced
+both signed-off partitions.
 
 ![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_routed.png)
 

@@ -53,36 +53,53 @@ $(TOP_WORK)/plan/floorplan.tcl: $(TOP_SLICE_LEF) $(TOP_MASK_LEF) $(TOP_DIR)/floo
 huaihe_vrf-synth: huaihe_vrf-views
 	$(TOP_ORFS) synth
 
+# Stages are redone when an input's content changes, not its date. Each
+# input stands behind a stamp holding its hash, which is rewritten only
+# when the hash changes; a new stamp is dated 1970 so that it triggers
+# nothing. A checkout or a copy that touched config.mk had restarted a
+# finished top from its floorplan.
+TOP_STAMPS = $(TOP_WORK)/stamps
+content = $(foreach file,$(1),$(TOP_STAMPS)/$(subst /,__,$(abspath $(file))).sha)
+
+$(TOP_STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum $(subst __,/,$*)) || exit 1; sum=$${sum%% *}; \
+	if [ ! -f $@ ]; then echo $$sum > $@; touch -d @0 $@; \
+	elif [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 # The flow does not see the plan or the hooks, so a change to either
 # starts the stage again.
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/plan/floorplan.tcl \
-		$(TOP_DIR)/config.mk $(TOP_DIR)/macro_place.tcl $(TOP_DIR)/pdn.tcl $(TOP_DIR)/after_pdn.tcl \
-		$(TOP_DIR)/scan_replace.tcl
+		$(call content,$(addprefix $(TOP_DIR)/,config.mk macro_place.tcl pdn.tcl after_pdn.tcl scan_replace.tcl))
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/pins.tcl $(TOP_DIR)/after_global_place.tcl \
-		$(TOP_DIR)/repeaters.tcl $(TOP_DIR)/scan_stitch.tcl
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/2_floorplan.odb \
+		$(call content,$(addprefix $(TOP_DIR)/,pins.tcl after_global_place.tcl repeaters.tcl scan_stitch.tcl))
 	$(TOP_ORFS) do-place
 
-$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/cts_pre.tcl $(TOP_DIR)/cts_post.tcl $(TOP_DIR)/clock_tree.tcl \
-		flow/constraints/huaihe_vrf.flow.sdc flow/constraints/huaihe_vrf.ports.sdc
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
+		$(call content,$(addprefix $(TOP_DIR)/,cts_pre.tcl cts_post.tcl clock_tree.tcl) \
+			flow/constraints/huaihe_vrf.flow.sdc flow/constraints/huaihe_vrf.ports.sdc)
 	$(TOP_ORFS) do-cts
 
 # Global routing runs on its own, so that its congestion and slack can be
 # judged before the detailed router, which takes eight threads.
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_DIR)/before_global_route.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,$(TOP_DIR)/before_global_route.tcl)
 	$(TOP_ORFS) do-grt
 
 # The routed ECO takes out the supply via stacks that the router's last
 # violations touch.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(TOP_DIR)/route_eco.tcl
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content,$(TOP_DIR)/route_eco.tcl)
 	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	ECO_INPUT=$(TOP_RESULTS)/5_route.odb ECO_OUTPUT=$(TOP_RESULTS)/5_4_eco.odb \
 		ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/huaihe_vrf/base/5_route_drc.rpt \
 		openroad -exit -no_init -no_splash $(TOP_DIR)/route_eco.tcl
 	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
 
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_DIR)/before_final_report.tcl
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call content,$(TOP_DIR)/before_final_report.tcl)
 	$(TOP_ORFS) do-finish do-gds
 
 huaihe_vrf-floorplan: huaihe_vrf-synth

@@ -219,12 +219,8 @@ proc clock_tree::build {clock_port} {
             set group strip_north
         } elseif {$y <= $my0} {
             set group strip_south
-        } elseif {$x < $west_edge} {
-            set group strip_gap
-        } elseif {$x < $spine_x} {
-            set group channel_west
         } else {
-            set group channel_east
+            set group strip_gap
         }
         dict lappend groups $group [list [$iterm getName] $x $y]
     }

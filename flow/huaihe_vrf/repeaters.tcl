@@ -93,27 +93,9 @@ proc site_ok { i j } {
   return 1
 }
 
-# The nearest tile that a route may pass, for a pin that the placer left
-# over a partition's edge
-proc passable_near { node } {
-  global pass_tile
-  lassign $node i j
-  for {set radius 0} {$radius < 8} {incr radius} {
-    for {set di -$radius} {$di <= $radius} {incr di} {
-      foreach dj [list [expr { $radius - abs($di) }] [expr { abs($di) - $radius }]] {
-        if { [info exists pass_tile([expr { $i + $di }],[expr { $j + $dj }])] } {
-          return [list [expr { $i + $di }] [expr { $j + $dj }]]
-        }
-      }
-    }
-  }
-  return $node
-}
-
 # Shortest route over open tiles, as a list of tiles from the source
 proc route { from to } {
   global pass_tile
-  set from [passable_near $from]
   array set parent [list [join $from ,] start]
   set frontier [list $from]
   set goal [join $to ,]

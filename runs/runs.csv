@@ -38,3 +38,4 @@ route-3,huaihe_vrf,signoff run on GDS (failed: hold -14.7 ps SS; slew 24 pins; c
 flat-3,huaihe_vrf,flat timing func and shift at SS and FF (failed),-0.0165,-0.0368,-0.0235,,,,,c317071,top-closure.rst
 clean-1,vrf_slice,make vrf_slice-signoff from a clean checkout (SIGNOFF PASS; same figures as route-5),0.021,0,0.015,0,0,29597,8883,168d904,top-closure.rst
 clean-2,vrf_mask,make vrf_mask-signoff from a clean checkout (SIGNOFF PASS; same figures as its recorded run),0.013,0,0.006,0,0,11175,3245,168d904,top-closure.rst
+route-4,huaihe_vrf,signoff run on GDS (failed: setup -7 ps; hold -27.7 ps SS; slew 7 pins; port skew 58.1 ps; ring clock slew; 6 grid pads cut off by the routed ECO),-0.007,-0.027,-0.0277,0,,29790,64738,ed7dba5,top-closure.rst

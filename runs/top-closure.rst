@@ -283,3 +283,47 @@ vrf_slice-signoff`` and ``make vrf_mask-signoff``. Both sign-off runs passed
 with the same setup, hold, wire length, cell area and power as the builds
 they replaced. The top's part of ``make signoff`` was not run from a clean
 checkout.
+
+Route-4: the fixes for route-3's misses
+---------------------------------------
+
+The flow with route-3's three fixes and a 30% slew margin was taken from
+synthesis to GDS with ``make huaihe_vrf-gds`` in a second work area. After
+detailed routing a copy of ``config.mk`` with an unchanged content but a
+new date made the GDS step restart the whole top from its floorplan; that
+restart was stopped, the finished route was taken to GDS with the flow's
+finishing step alone, and the top's stages now follow their inputs'
+content rather than their dates. The run gave, against route-3:
+
+===========================  ==================  ==================
+Top                          route-3             route-4
+===========================  ==================  ==================
+Port skew at the tree, SS    27.5 ps             14.7 ps
+Hold after global routing    -1.9 ps             +10.0 ps
+Router violations, iter 20   0 (at iteration 16)  3, taken out by the
+                                                 routed ECO
+Setup, func SS               +23.1 ps            -7.0 ps (crossbar)
+Hold, func SS                -14.7 ps            -27.7 ps (bus hop)
+Pins over slew, SS           24                  7 (worst 424 ps)
+Port skew, SS                39.4 ps             58.1 ps
+Clock slew, TT               159 ps (15 pins)    88 ps (3, ring_out)
+Grid                         connected           6 pads cut off
+===========================  ==================  ==================
+
+The separate taps cleared the channel's clock slew, and the repeater route
+from the nearest passable tile buffered ``rd_en[13]``. Hold repair after
+global routing did not carry through detailed routing: the bus's hop from
+the entry station into the middle station's southern lanes missed by more
+than before, so that miss is set by clock skew between two adjacent bands
+at SS, not by repair. Port skew grew from 14.7 ps at the tree to 58.1 ps
+routed, and ``ring_out[3]`` took 88 ps of clock slew on the builder's
+``ring_clk`` tree. The routed ECO removed the three stacks' vias but left
+their M5 and M6 pads, which the grid check found cut off; it now removes
+the pads too (21 shapes on the same database), which has not been through
+sign-off.
+
+Since route-4 missed more checks than route-3, the flow was returned to
+route-3's settings (the content stamps and the ECO's fix stay), and
+route-3 remains the recorded top. The next attempts are the bus hop's
+hold (a station band away from the entry station, or a delay stage planned
+on the hop), the port skew's routed spread, and the crossbar's slew.

@@ -68,13 +68,29 @@ foreach target $targets {
   if { [llength $found] == 0 } {
     continue
   }
+
+  # the stack's own pads on M3 to M6 go with its vias
+  set xmin [tcl::mathfunc::min {*}[lmap box $found {$box xMin}]]
+  set xmax [tcl::mathfunc::max {*}[lmap box $found {$box xMax}]]
+  set ymin [tcl::mathfunc::min {*}[lmap box $found {$box yMin}]]
+  set ymax [tcl::mathfunc::max {*}[lmap box $found {$box yMax}]]
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ni {M3 M4 M5 M6} } {
+        continue
+      }
+      if { [$box xMin] >= $xmin && [$box xMax] <= $xmax && [$box yMin] >= $ymin && [$box yMax] <= $ymax } {
+        lappend found $box
+      }
+    }
+  }
   incr stacks
   foreach box $found {
     odb::dbSBox_destroy $box
     incr removed
   }
 }
-puts "route_eco: $removed vias removed from $stacks stacks"
+puts "route_eco: $removed vias and pads removed from $stacks stacks"
 if { [llength $targets] && !$stacks } {
   error "route_eco: no via stack found at any supply violation"
 }

@@ -29,8 +29,9 @@ modes, `func` and `shift`:
 The top's route-3 (`runs/top-closure.rst`) has the repeater plan for the
 long links, the command copies beside the slices' pins, the spine's bands
 and the scripted clock tree; it routes with no router violations, and its
-grid, drop, DRC, LVS, setup and port skew pass. The fixes for its three
-misses are in the flow and have not yet been run to sign-off. RTL freeze
+grid, drop, DRC, LVS, setup and port skew pass. A first set of fixes for
+its three misses (route-4) cleared the clock slew but missed more checks,
+so the flow stays at route-3's settings. RTL freeze
 is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`), which the
 bench covers to 100% of lines and branches on every level. `make signoff`
 has not run end to end from a clean checkout: its partition parts

@@ -307,7 +307,9 @@ Hold, func SS                -14.7 ps            -27.7 ps (bus hop)
 Pins over slew, SS           24                  7 (worst 424 ps)
 Port skew, SS                39.4 ps             58.1 ps
 Clock slew, TT               159 ps (15 pins)    88 ps (3, ring_out)
-Grid                         connected           6 pads cut off
+Grid                         connected           6 pads cut off, so
+                                                 the drop check could
+                                                 not run
 ===========================  ==================  ==================
 
 The separate taps cleared the channel's clock slew, and the repeater route

@@ -441,8 +441,8 @@ permute back     4 x 128  crossbar to the slices  crossbar output      M4, M6   
 read commands,   4 x 33   west strip through the  scheduler copies,    M4, M6      none
 op start, kill            channel to each slice   one per slice
 other op and     59       west strip through the  scheduler copies in  M4, M6      none
-load commands             channel, split beside   the channel, one per
-                          the slices' pins        slice
+load commands             channel, split beside   the channel, one
+                          the slices' pins        for each slice
 byte enables     64 and   mask partition through  mask registers,      M4, M6      none
 and compares     64       the channel             slice registers
 parity and kill  4 and 5  slices to the west      scheduler registers  M4, M6      none

@@ -300,7 +300,7 @@ Top                          route-3             route-4
 ===========================  ==================  ==================
 Port skew at the tree, SS    27.5 ps             14.7 ps
 Hold after global routing    -1.9 ps             +10.0 ps
-Router violations, iter 20   0 (at iteration 16)  3, taken out by the
+Router violations, iter 20   0 at iteration 16   3, taken out by the
                                                  routed ECO
 Setup, func SS               +23.1 ps            -7.0 ps (crossbar)
 Hold, func SS                -14.7 ps            -27.7 ps (bus hop)

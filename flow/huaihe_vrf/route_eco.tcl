@@ -17,7 +17,7 @@ set text [read $report]
 close $report
 set targets {}
 foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline \
-  {violation type: (\S+)\s+srcs: ([^\n]*)\s+bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $text] {
+  {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\s+bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $text] {
   set supply ""
   foreach source $sources {
     if { [regexp {^net:(VDD|VSS)$} $source -> name] } {

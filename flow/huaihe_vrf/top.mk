@@ -18,8 +18,10 @@ ifeq ($(TOP_VIEWS),interim)
 TOP_SLICE_LEF = $(TOP_WORK)/interim/vrf_slice.lef
 TOP_MASK_LEF = $(TOP_WORK)/interim/vrf_mask.lef
 else
-TOP_SLICE_LEF = $(TOP_WORK)/../vrf_slice/results/asap7/vrf_slice/base/vrf_slice.lef
-TOP_MASK_LEF = $(TOP_WORK)/../vrf_mask/results/asap7/vrf_mask/base/vrf_mask.lef
+# abspath takes out the "..", since a shell test fails on a path through a
+# work area that does not exist yet, as in a clean checkout.
+TOP_SLICE_LEF = $(abspath $(TOP_WORK)/../vrf_slice/results/asap7/vrf_slice/base/vrf_slice.lef)
+TOP_MASK_LEF = $(abspath $(TOP_WORK)/../vrf_mask/results/asap7/vrf_mask/base/vrf_mask.lef)
 endif
 
 # Interim views take a partition's outline from its own floorplan once that
@@ -55,16 +57,18 @@ huaihe_vrf-synth: huaihe_vrf-views
 
 # Stages are redone when an input's content changes, not its date. Each
 # input stands behind a stamp holding its hash, which is rewritten only
-# when the hash changes; a new stamp is dated 1970 so that it triggers
-# nothing. A checkout or a copy that touched config.mk had restarted a
-# finished top from its floorplan.
+# when the hash changes. A checkout or a copy that touched config.mk had
+# restarted a finished top from its floorplan. In a work area that has no
+# stamps yet, a new stamp is dated 1970, so that it triggers nothing; in
+# one that has, a new input, such as a hook added to a stage, is a change.
 TOP_STAMPS = $(TOP_WORK)/stamps
+TOP_STAMPS_OLD := $(if $(wildcard $(TOP_STAMPS)/*.sha),,-d @0)
 content = $(foreach file,$(1),$(TOP_STAMPS)/$(subst /,__,$(abspath $(file))).sha)
 
 $(TOP_STAMPS)/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sum=$$(sha256sum $(subst __,/,$*)) || exit 1; sum=$${sum%% *}; \
-	if [ ! -f $@ ]; then echo $$sum > $@; touch -d @0 $@; \
+	if [ ! -f $@ ]; then echo $$sum > $@; touch $(TOP_STAMPS_OLD) $@; \
 	elif [ "$$(cat $@)" != "$$sum" ]; then echo $$sum > $@; fi
 
 .PHONY: FORCE
@@ -90,14 +94,28 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,$(TOP_DIR)/before_global_route.tcl)
 	$(TOP_ORFS) do-grt
 
-# The routed ECO takes out the supply via stacks that the router's last
+# Detailed routing, with the fill cells, on its own: the ECO stages below
+# start again from its database when only they change.
+$(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell
+
+# Routed ECOs. timing_eco.tcl repairs clock-pin slew, signal slew, setup
+# and hold on the extracted layout and routes the changes globally,
+# eco_route.tcl routes them in detail in a session of its own, and
+# route_eco.tcl then takes out the supply via stacks that the router's last
 # violations touch.
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb $(call content,$(TOP_DIR)/route_eco.tcl)
-	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	ECO_INPUT=$(TOP_RESULTS)/5_route.odb ECO_OUTPUT=$(TOP_RESULTS)/5_4_eco.odb \
-		ECO_DRC_REPORT=$(TOP_WORK)/reports/asap7/huaihe_vrf/base/5_route_drc.rpt \
-		openroad -exit -no_init -no_splash $(TOP_DIR)/route_eco.tcl
-	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+TOP_ECO_REPORT = $(TOP_WORK)/reports/asap7/huaihe_vrf/base/5_5_eco_drc.rpt
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb \
+		$(call content,$(addprefix $(TOP_DIR)/,timing_eco.tcl eco_route.tcl route_eco.tcl))
+	$(TOP_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(TOP_DIR)/timing_eco.tcl RUN_LOG_NAME_STEM=5_5_timing_eco \
+		ECO_INPUT=$(TOP_RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$(TOP_RESULTS)/5_5_timing_eco.odb
+	$(TOP_ORFS) NUM_CORES=8 run RUN_SCRIPT=$(TOP_DIR)/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route \
+		ECO_INPUT=$(TOP_RESULTS)/5_5_timing_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_5_eco_routed.odb \
+		ECO_DRC_REPORT=$(TOP_ECO_REPORT)
+	ECO_INPUT=$(TOP_RESULTS)/5_5_eco_routed.odb ECO_OUTPUT=$(TOP_RESULTS)/5_6_route_eco.odb \
+		ECO_DRC_REPORT=$(TOP_ECO_REPORT) openroad -exit -no_init -no_splash $(TOP_DIR)/route_eco.tcl
+	cp $(TOP_RESULTS)/5_6_route_eco.odb $(TOP_RESULTS)/5_route.odb
+	$(TOP_ORFS) do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(call content,$(TOP_DIR)/before_final_report.tcl)
 	$(TOP_ORFS) do-finish do-gds

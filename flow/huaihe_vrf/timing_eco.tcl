@@ -30,10 +30,12 @@ set_propagated_clock [all_clocks]
 # input needs 40 ps longer (-16.5 ps at u_slice1's rd_row against +23.1).
 # The view's checks and arcs leave out the slice's own 5% derates on its
 # inner paths. For this repair alone the slices' arcs take an extra 5% early
-# and their checks 30% late, which covers both; sign-off and flat timing
-# apply the constraints as written.
+# and their checks 50% late; sign-off and flat timing apply the constraints
+# as written. With 30% on the checks (the view's 128 ps for a falling
+# rd_row[18] became 167 ps) the ECO left +11 ps where flat timing then read
+# -5.2 ps, at u_slice3's rd_row input.
 set_timing_derate -early -cell_delay 0.90 [get_cells u_slice*]
-set_timing_derate -late -cell_check 1.30 [get_cells u_slice*]
+set_timing_derate -late -cell_check 1.50 [get_cells u_slice*]
 
 # The kit has one set of extraction rules, so both corners read the same
 # parasitics. load_design has set the platform's via resistances. The
@@ -174,7 +176,11 @@ puts "timing_eco: $new_clock_buffers clock buffers added"
 # Slew first, then setup and hold, with a few ps in hand for the difference
 # between this extraction and sign-off's, then slew again for any wire that
 # hold repair left to a delay cell. Hold repair alone may use the kit's
-# delay cells.
+# delay cells. Slew repair keeps 35% of the limit in hand, not the flow's
+# 20%, since eco_route.tcl routes every net again: on the second ECO the
+# input of u_xbar/fanout_451, which this repair had left under 80% of the
+# limit, came out at 326 ps after it.
+set ::env(SLEW_MARGIN) 35
 repair_design_helper
 eco_report "after slew repair"
 repair_timing -setup -setup_margin 10 -sequence "unbuffer,sizeup,swap,buffer" -skip_last_gasp

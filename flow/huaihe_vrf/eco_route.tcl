@@ -3,8 +3,7 @@
 # The router does not keep the wires it finds: on the first ECO it routed
 # every net again over them and its first iteration ended at 1.45 million
 # violations. So every signal net loses its wires and the router routes the
-# whole top again along the guides, which global routing kept for the
-# nets that did not change and made anew for those that did. Then the fill
+# whole top again along the guides of the ECO's global routing. Then the fill
 # cells go back and the extracted layout is timed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl

@@ -2,13 +2,12 @@
 # on the extracted layout
 #
 # Runs on the detailed router's database (ECO_INPUT) and writes ECO_OUTPUT
-# with new global routes where it changed; eco_route.tcl routes that in
+# with new global routes; eco_route.tcl routes that in
 # detail in a session of its own (in this one the router crashed in its
 # first iteration). Extraction here changes the signal wires it reads
 # (eco_route.tcl), which does no harm since eco_route.tcl routes every
 # signal net again. Cells that were there before keep their place and master
-# unless repair resizes them; new cells are legalized around them, and the
-# nets whose pins changed get new global routes.
+# unless repair resizes them; new cells are legalized around them.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_INPUT)] 5_1_grt.sdc
@@ -115,7 +114,6 @@ eco_report "routed"
 remove_fillers
 set insts_before [eco_snapshot]
 set nets_before [eco_net_state]
-global_route -start_incremental
 
 unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
 
@@ -232,5 +230,11 @@ foreach inst [$block getInsts] {
 }
 puts "timing_eco: $new_insts new cells, $changed nets to route again"
 
-global_route -end_incremental
+# Global routing of the whole top again, as in the flow's own stage: with
+# incremental global routing around the repairs, setup repair stopped on
+# GRT-0703 once the slices' checks were derated by 50%.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_5_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 orfs_write_db $::env(ECO_OUTPUT)

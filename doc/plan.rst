@@ -552,26 +552,27 @@ commands, which drive the macros' pins directly.
 
 The budgets were held against flat timing of the routed top, with each
 level's netlist and extracted parasitics (``make huaihe_vrf-flat-timing``,
-the run record "Closure of the top", route-3). The worst slack through
+the run record "Closure of the top", route-5). The worst slack through
 each partition's functional ports, scan ports aside, was:
 
 ==============  ===================  ===================  ===================  ===================
 Partition       Inputs, setup SS     Inputs, hold FF      Outputs, setup SS    Outputs, hold SS
 ==============  ===================  ===================  ===================  ===================
-``u_slice0``    +196.9 ps            +33.2 ps             +127.6 ps            -23.5 ps
-``u_slice1``    -16.5 ps             +32.4 ps             +111.5 ps            -17.8 ps
-``u_slice2``    +146.6 ps            +23.7 ps             +157.6 ps            +7.1 ps
-``u_slice3``    -11.8 ps             +26.4 ps             +101.7 ps            +10.6 ps
-``u_mask``      +190.6 ps            +27.2 ps             +408.0 ps            +60.6 ps
+``u_slice0``    +203.4 ps            +32.3 ps             +120.8 ps            -0.7 ps
+``u_slice1``    +15.5 ps             +32.5 ps             +107.5 ps            +4.2 ps
+``u_slice2``    +123.0 ps            +24.2 ps             +146.1 ps            -2.4 ps
+``u_slice3``    +11.0 ps             +25.6 ps             +96.6 ps             -3.5 ps
+``u_mask``      +191.5 ps            +27.5 ps             +411.4 ps            +62.3 ps
 ==============  ===================  ===================  ===================  ===================
 
-With the planned repeaters the east slices' inputs came within 17 ps of
-their budget (they missed by 87 and 269 ps in the first routed top), and
-every input holds at FF. The northern slices' permute outputs reach the
-crossbar's input registers 18 to 24 ps early at SS, where the flat netlist
-sees the slice's own clock tree rather than its view's latency. The
-budgets were left as they are, and the partitions' constraints were not
-changed.
+With the planned repeaters and the routed ECO the east slices' inputs meet
+their budget (route-3 missed by 16.5 and 11.8 ps; the first routed top by
+87 and 269 ps), and every input holds at FF. The slices' permute outputs
+reach the crossbar's input registers up to 3.5 ps early at SS, where the
+flat netlist sees the slice's own clock tree and derates rather than its
+view's latency; the ECO pads those hops against a 5% earlier view, which
+left six endpoints short. The budgets were left as they are, and the
+partitions' constraints were not changed.
 
 Common to both partitions:
 

@@ -39,3 +39,8 @@ flat-3,huaihe_vrf,flat timing func and shift at SS and FF (failed),-0.0165,-0.03
 clean-1,vrf_slice,make vrf_slice-signoff from a clean checkout (SIGNOFF PASS; same figures as route-5),0.021,0,0.015,0,0,29597,8883,168d904,top-closure.rst
 clean-2,vrf_mask,make vrf_mask-signoff from a clean checkout (SIGNOFF PASS; same figures as its recorded run),0.013,0,0.006,0,0,11175,3245,168d904,top-closure.rst
 route-4,huaihe_vrf,signoff run on GDS (failed: setup -7 ps; hold -27.7 ps SS; slew 7 pins; port skew 58.1 ps; ring clock slew; 6 grid pads cut off by the routed ECO),-0.007,-0.027,-0.0277,0,,29790,64738,ed7dba5,top-closure.rst
+eco-1,huaihe_vrf,routed timing ECO on route-3 (failed: database written after extraction, 27022 routing violations; 31 slew pins),0.0432,,0.0092,,27022,,64738,,top-closure.rst
+eco-2,huaihe_vrf,routed timing ECO on route-3; signoff without DRC (failed: 1 slew pin 326 ps; flat setup -5.2 ps),0.0269,0,0.0084,0,0,29784,64738,d8646a1,top-closure.rst
+clean-3,vrf_slice,make signoff from a clean checkout (SIGNOFF PASS; signed off again after a second GDS merge),0.021,0,0.015,0,0,29597,8883,356ebb0,top-closure.rst
+clean-3,vrf_mask,make signoff from a clean checkout (SIGNOFF PASS),0.013,0,0.006,0,0,11175,3245,356ebb0,top-closure.rst
+route-5,huaihe_vrf,make huaihe_vrf-signoff from a clean checkout with the routed timing ECO (SIGNOFF PASS; flat timing hold -3.5 ps SS),0.0435,0,0.0097,0,0,30010,64738,3c608ba,top-closure.rst

@@ -6,20 +6,20 @@ huaihe_vrf,bench_permute_cycles,7
 huaihe_vrf,bench_power_from_ns,354.2
 huaihe_vrf,bench_power_to_ns,708.9
 huaihe_vrf,bench_random_tag_gbps,354.5
-huaihe_vrf,cell_area_um2,4115.22
+huaihe_vrf,cell_area_um2,4195.19
 huaihe_vrf,core_area_um2,64737.6
 huaihe_vrf,die_area_um2,65086.2
 huaihe_vrf,die_aspect,1.6
 huaihe_vrf,excepted_endpoints,112
 huaihe_vrf,exceptions,10
-huaihe_vrf,hold_slack_ns,-0.014706
+huaihe_vrf,hold_slack_ns,0.009694
 huaihe_vrf,max_delays_ns,1.111
 huaihe_vrf,period_ns,1.111
-huaihe_vrf,power_mw,427.344
-huaihe_vrf,setup_slack_ns,0.023074
+huaihe_vrf,power_mw,427.447
+huaihe_vrf,setup_slack_ns,0.043522
 huaihe_vrf,synth_cells,21157
 huaihe_vrf,timed_endpoints,20686
-huaihe_vrf,wire_length_um,463855
+huaihe_vrf,wire_length_um,468689
 vrf_mask,bench_load_bus_cycles,3
 vrf_mask,bench_mask_loop_cycles,4
 vrf_mask,bench_operand_gbps,460.85

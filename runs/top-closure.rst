@@ -329,3 +329,148 @@ route-3's settings (the content stamps and the ECO's fix stay), and
 route-3 remains the recorded top. The next attempts are the bus hop's
 hold (a station band away from the entry station, or a delay stage planned
 on the hop), the port skew's routed spread, and the crossbar's slew.
+
+Route-5: a routed timing ECO
+----------------------------
+
+Route-3's three misses were read from its sign-off run with the sign-off
+parasitics (SS and TT) before anything was changed:
+
+- *Hold.* ``u_entry/word[566]`` to ``u_middle/word[566]``: the middle
+  station's clock gate, an ICGx1, drives 19.9 fF at 253 ps of slew at SS,
+  and the capturing flops are clocked 100 ps after the launching ones; the
+  data path is a flop and an inverter.
+- *Clock slew.* Three nets. ``u_sched.rd_en[7]`` hangs on the net of
+  ``wire3537``, which feeds five leaf buffers across 100 um (159 ps at TT);
+  the leaf buffer of the gap's command copies drives 30 flops from x = 170
+  to 268 um (up to 88 ps); a ``ring_clk`` leaf reaches four flops 100 um
+  from its buffer (61.6 ps).
+- *Slew.* ``rd_en[13]``'s link (405 ps) and 22 crossbar fanout nets.
+
+Instead of another whole run of the flow, a routed ECO stage now follows
+detailed routing (``timing_eco.tcl``, ``eco_route.tcl``; detailed routing
+is a stage of its own, so the ECO restarts from its database). It extracts
+the routed top and, on those parasitics, gives each cluster of clock pins
+over 62 ps at SS (at most 25 um across) a BUFx8 of its own at its centre,
+repairs slew, setup and hold, legalizes only new and resized cells, and
+routes the changed nets globally; a second session routes the top again in
+detail along the kept guides. Four things were learnt on the way:
+
+- In the ECO's own session the detailed router crashed in its first
+  iteration. In a session of its own, on the database with its old wires,
+  it routed every net again over them (1.45 million violations after its
+  first iteration), so every signal net now loses its wires first and the
+  whole top is routed again, which takes as long as the flow's own
+  detailed routing (about 35 minutes on eight threads).
+- Extraction changes the wires that it reads: a database written after it
+  had 28,748 violations in a 20 x 40 um window of route-3's layout where
+  the router had left none (the same database, written before extraction,
+  had none). The first ECO trial wrote its database after extraction, and
+  sign-off's routing check found 27,022 violations. The flow's final report
+  writes its database first; ``eco_route.tcl`` now does too.
+- With the extracted parasitics only, the nets that repair added had none
+  (EST-0027): slew repair put buffers 70 um from their loads and hold
+  repair resized them to delay cells, which drove those wires at up to
+  515 ps. The placement estimate is now made before the extracted values
+  are read, so that changed nets get estimated ones.
+- Flat timing of the second trial met hold (+6.6 ps at SS) but missed
+  setup by 5.2 ps at ``u_slice3``'s ``rd_row`` input, where the ECO had
+  left +11 ps with the slices' setup checks derated by 30% for the repair;
+  the derate is now 50% (``timing_eco.tcl`` gives the reasons).
+
+Sign-off of the second trial (the physical and timing checks, without DRC,
+on a copy of route-3's routed database):
+
+==============================  ==================  ==================
+Top, sign-off                   route-3             ECO trial 2
+==============================  ==================  ==================
+Setup, func SS                  +23.1 ps            +26.9 ps
+Hold, func SS / TT / FF         -14.7 / -2.2 /      +8.4 / +15.6 /
+                                -0.06 ps            +9.4 ps
+Pins over slew, SS              24 (worst 405 ps)   1 (326 ps)
+Clock slew, TT                  159 ps (15 pins)    45.5 ps
+Port skew, clk, SS              39.4 ps             32.6 ps
+Routing rules, LVS              clean               clean
+Flat timing, func SS            -16.5 / -23.5 ps    -5.2 / +6.6 ps
+(setup / hold)
+==============================  ==================  ==================
+
+The trial added 6 clock buffers, 188 slew buffers, 323 hold buffers and
+resized 73 cells (518 new cells, 1,141 nets with new global routes); the
+router ended at 3 violations, each an M3 wire against a supply via stack,
+which ``route_eco.tcl`` then took out (21 vias and pads).
+
+The first trial ran a first form of these scripts that was not committed;
+the second ran those of commit d8646a1.
+
+Route-5 from a clean checkout
+-----------------------------
+
+``make signoff`` was started on a clean clone of 356ebb0. It built and
+signed off both partitions (SIGNOFF PASS, with the figures of their
+recorded runs) in 87 minutes and then stopped at the top: the partitions'
+abstracts were named by a path through the top's work area, which a clean
+checkout does not have yet, and the shell's test of that path failed.
+``top.mk`` now names them without it (d8646a1). The clone was pulled to
+that commit and ``make signoff`` started again; since the partitions were
+done, it was stopped once it had merged the slice's GDS again (the flow's
+finishing step merges on every call) and ``make huaihe_vrf-signoff`` and
+``make own-checks`` were run instead. The top's global routing reproduced
+route-3's database (the ECO read the same -24.8 ps of hold from it). The
+ECO's first form there (dbac806, 50% on the slices' checks) stopped in
+setup repair on GRT-0703 from incremental global routing, which it no
+longer uses (3c608ba); the clone was pulled to that commit, with the
+pending rows of 30526bb, and the two targets ran again from the ECO on.
+These commits change only the top's flow, its pending rows and records.
+
+The top's sign-off in that run passed every check but two: ``levels``,
+because the slice's sign-off run no longer matched its GDS after the
+second merge, and ``record``, which compared the new hold slack with
+route-3's recorded one and found the power at 12.5 mW for 427 mW, since
+the power check had then counted no slice power. The slice's sign-off was run again
+on that GDS (``signoff run signoff/vrf_slice.toml``), and then the top's,
+with ``--record``.
+
+That last run gave **SIGNOFF PASS** for the top (29 checks passed; lock,
+frozen, antenna, faults and record not applicable), after the slice's
+repeated run had passed too:
+
+==============================  ==================  ==================
+Top, sign-off                   route-3             route-5
+==============================  ==================  ==================
+Setup, func SS                  +23.1 ps            +43.5 ps
+Hold, func SS / TT / FF         -14.7 / -2.2 /      +9.7 / +15.6 /
+                                -0.06 ps            +10.0 ps
+Pins over slew, SS              24 (worst 405 ps)   0 (worst 313 ps)
+Clock slew, TT                  159 ps (15 pins)    44.5 ps
+Port skew, clk, SS              39.4 ps             42.3 ps
+Routing rules, DRC, LVS         clean               clean
+Drop, VDD / VSS                 2.27 / 2.23%        2.27 / 2.23%
+Power, TT workload              427.3 mW            427.4 mW
+Cell area                       4,115 um2           4,195 um2
+==============================  ==================  ==================
+
+The ECO added 6 clock buffers, 410 slew buffers, 3 setup buffers and 326
+hold buffers and resized 311 cells (745 new cells); the router ended at one
+violation, an M3 wire against a supply via stack, which ``route_eco.tcl``
+took out (7 vias and pads). ``make own-checks`` on the same clone passed
+the four-state reset check, scan shift on all 47 chains of the top (and
+the partitions' chains), the clock reports (top: insertion 658.8 to 772.1
+ps, skew 113.3 ps; utilization 72.4%), the floorplan checks and the SLVT
+share (top 10.1%), and failed flat timing:
+
+==================  ==============  ==============
+Flat timing         route-3         route-5
+==================  ==============  ==============
+func SS setup       -16.5 ps        +11.0 ps
+func SS hold        -23.5 ps        -3.5 ps
+func FF hold        -0.1 ps         +5.9 ps
+==================  ==============  ==============
+
+The six endpoints that miss are crossbar inputs from the slices' permute
+outputs (``u_xbar/element[1][249]`` from ``u_slice3`` the worst, TNS -13.8
+ps). The second trial, on the same database with the same 5% early derate
+on the slices' arcs, met them by 6.6 ps; the router's second pass over the
+whole top moves these hops by a few ps either way. A trial with 10% was
+started on a copy of route-3's database and had not finished when this
+record was written.

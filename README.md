@@ -9,10 +9,13 @@ cluster. It is built in ASAP7 at 900 MHz as a top level (`huaihe_vrf`) with
 two hardened partitions, the lane slice (`vrf_slice`, four copies) and the
 mask partition (`vrf_mask`).
 
-The design is **not signed off** at the top. Both hardened partitions pass
-the whole sign-off (`vrf_slice` also from a clean checkout); the top fails
-three checks (see Status). Each level's sign-off figures are in
-`runs/signoff.csv`, and every miss stands in `signoff/pending` with its
+Every level passes the whole sign-off: `huaihe_vrf`, `vrf_slice` and
+`vrf_mask` each give **SIGNOFF PASS**, all three built from a clean
+checkout (`runs/top-closure.rst`, "Route-5 from a clean checkout"). The
+project's own checks pass but one: flat timing across the levels misses
+hold at SS by up to 3.5 ps on six crossbar inputs from the slices'
+permute outputs (TNS -13.8 ps). Each level's sign-off figures are in
+`runs/signoff.csv`, and the open miss stands in `signoff/pending` with its
 figure and cause.
 
 ## Status
@@ -24,23 +27,24 @@ modes, `func` and `shift`:
 |---|---|---|
 | `vrf_mask` | **SIGNOFF PASS** | nothing |
 | `vrf_slice` | **SIGNOFF PASS** | nothing |
-| `huaihe_vrf` | FAIL, every miss pending | hold -14.7 ps at SS on the load-return bus's first station hop (-0.06 ps at FF); 24 pins over the slew limit at SS (one read-command link the repeater plan skipped, 22 crossbar pins up to 35 ps over); clock slew 159 ps at TT on 15 pins of one leaf tree |
+| `huaihe_vrf` | **SIGNOFF PASS** | nothing |
 
-The top's route-3 (`runs/top-closure.rst`) has the repeater plan for the
-long links, the command copies beside the slices' pins, the spine's bands
-and the scripted clock tree; it routes with no router violations, and its
-grid, drop, DRC, LVS, setup and port skew pass. A first set of fixes for
-its three misses (route-4) cleared the clock slew but missed more checks,
-so the flow stays at route-3's settings. RTL freeze
+The top is route-5 (`runs/top-closure.rst`): route-3's floorplan, repeater
+plan, spine bands and scripted clock tree, and after detailed routing a
+routed timing ECO on the extracted layout (clock-pin slew, slew, setup and
+hold), after which the whole top is routed again. `make own-checks` passes
+the four-state reset check, scan shift through all 47 chains, the clock
+reports, the floorplan checks and the SLVT share; `make
+huaihe_vrf-flat-timing` fails (hold -3.5 ps at func and shift SS, TNS
+-13.8 ps; setup +11.0 ps; FF passes). `make signoff` ran from a clean
+checkout, but not as one uninterrupted call: the record says where it was
+stopped and resumed. RTL freeze
 is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`), which the
-bench covers to 100% of lines and branches on every level. `make signoff`
-has not run end to end from a clean checkout: its partition parts
-(`make vrf_slice-signoff`, `make vrf_mask-signoff`) have, and reproduced
-both signed-off partitions.
+bench covers to 100% of lines and branches on every level.
 
 ![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_routed.png)
 
-*The top after detailed routing (run route-3 of the top in `runs/runs.csv`).*
+*The top after detailed routing and its routed ECO (run route-5 of the top in `runs/runs.csv`).*
 
 ## Targets and results
 
@@ -55,19 +59,19 @@ so figures that involve it are estimates.
 | Load-return bus latency | exactly 3 cycles | 3 | bench `test=workload` |
 | Compare to masked op | ≤ 5 cycles, no stall | 4 | bench `test=mask` |
 | Permute, read to write | ≤ 8 cycles | 7 (6 without a bank conflict) | bench `test=permute` |
-| Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +20.8 ps, top +23.1 ps | sign-off runs, `runs/signoff.csv` |
-| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +15.0 ps, top -14.7 ps at SS (-0.06 ps at FF) | sign-off runs |
+| Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +20.8 ps, top +43.5 ps | sign-off runs, `runs/signoff.csv` |
+| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +15.0 ps, top +9.7 ps | sign-off runs |
 | Ring clock | 5.0 ns, 2.0 ns port budgets | met at every level | sign-off runs |
-| Flat timing across levels | setup and hold ≥ 0 | func SS: setup -16.5 ps (read command into slice 1), hold -23.5 ps (slice 0's permute outputs); func FF: hold -0.1 ps | `make huaihe_vrf-flat-timing` on top route-3 |
+| Flat timing across levels | setup and hold ≥ 0 | func SS: setup +11.0 ps, hold -3.5 ps (six crossbar inputs from the slices' permute outputs); func FF: setup +280.0 ps, hold +5.9 ps | `make huaihe_vrf-flat-timing` on top route-5 |
 | Cells | slice 22,000, mask 10,000, top 21,000 own | 24,188, 10,191, 21,157 (synthesis) | sign-off runs |
-| SLVT share | ≤ 28% | slice 12.3%, mask 16.8%, top 10.4% of cells (final netlists) | `make vt-share` |
-| Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 (65,086 um2) | top route-3 |
-| Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top route-3 |
+| SLVT share | ≤ 28% | slice 12.3%, mask 16.8%, top 10.1% of cells (final netlists) | `make vt-share` |
+| Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 (65,086 um2) | top route-5 |
+| Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top route-5 |
 | Starting utilization | 52% | slice 51.8%, mask 52.3% of the core from synthesis | floorplan check |
 | Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | mask 0.165%, slice 0.467%, top 2.27% | sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | mask 30 and 16, slice 28 and 19, top 30 and 18 | sign-off runs, `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off runs |
-| Clock trees (own report, SS, clk) | none stated | insertion slice 302-365 ps, mask 273-319 ps, top 659-767 ps; skew 64, 46 and 109 ps; port skew at sign-off slice 25.3 ps, top 39.4 ps (limit 55.5); utilization 59.5%, 64.0%, 72.3% with partitions | `make *-clock-report`, sign-off runs |
+| Clock trees (own report, SS, clk) | none stated | insertion slice 302-365 ps, mask 273-319 ps, top 659-772 ps; skew 64, 46 and 113 ps; port skew at sign-off slice 25.3 ps, top 42.3 ps (limit 55.5); utilization 59.5%, 64.0%, 72.4% with partitions | `make *-clock-report`, sign-off runs |
 | Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, mask 504-505 and 55, top 47 chains of 55 to 560, all shifted clean | `make scan-shift-*` |
 
 ## Layout of the repository
@@ -96,7 +100,7 @@ targets are:
 | `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, then `make own-checks` |
 | `make own-checks` | the project's own checks on the final databases: four-state reset, flat timing, scan shift through every chain, clock report (utilization, insertion delay, skew), floorplan check and SLVT share |
 | `make vrf_slice-views`, `make vrf_mask-views` | a partition to GDS and its LEF and Liberty at SS, TT and FF, one corner a session |
-| `make huaihe_vrf-gds` | the top to GDS against the partitions' views (`TOP_VIEWS=interim` for placement before they exist) |
+| `make huaihe_vrf-gds` | the top to GDS against the partitions' views (`TOP_VIEWS=interim` for placement before they exist), with a routed timing ECO on the extracted layout after detailed routing (`flow/huaihe_vrf/timing_eco.tcl`, `eco_route.tcl`) |
 | `make huaihe_vrf-flat-timing` | flat timing of both levels with each level's netlist and extracted parasitics, func and shift at SS and FF |
 | `make huaihe_vrf-bumps` | the bump feed points for the top's IR-drop check, `signoff/huaihe_vrf.power.toml` |
 | `make scan-shift-vrf_slice`, `-vrf_mask`, `-huaihe_vrf` | flush a pattern through every scan chain of a level's layout netlist |

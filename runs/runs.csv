@@ -44,3 +44,4 @@ eco-2,huaihe_vrf,routed timing ECO on route-3; signoff without DRC (failed: 1 sl
 clean-3,vrf_slice,make signoff from a clean checkout (SIGNOFF PASS; signed off again after a second GDS merge),0.021,0,0.015,0,0,29597,8883,356ebb0,top-closure.rst
 clean-3,vrf_mask,make signoff from a clean checkout (SIGNOFF PASS),0.013,0,0.006,0,0,11175,3245,356ebb0,top-closure.rst
 route-5,huaihe_vrf,make huaihe_vrf-signoff from a clean checkout with the routed timing ECO (SIGNOFF PASS; flat timing hold -3.5 ps SS),0.0435,0,0.0097,0,0,30010,64738,3c608ba,top-closure.rst
+eco-5,huaihe_vrf,routed timing ECO with a 10% early derate on the slices' arcs on route-3; signoff without DRC (15 checks pass; flat timing passes),0.0466,0,0.0098,0,0,,64738,,top-closure.rst

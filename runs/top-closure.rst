@@ -471,6 +471,14 @@ The six endpoints that miss are crossbar inputs from the slices' permute
 outputs (``u_xbar/element[1][249]`` from ``u_slice3`` the worst, TNS -13.8
 ps). The second trial, on the same database with the same 5% early derate
 on the slices' arcs, met them by 6.6 ps; the router's second pass over the
-whole top moves these hops by a few ps either way. A trial with 10% was
-started on a copy of route-3's database and had not finished when this
-record was written.
+whole top moves these hops by a few ps either way. A third trial (eco-5 in
+``runs/runs.csv``) ran the ECO of 3c608ba with 10% in place of 5% on a
+copy of route-3's database. A sign-off run of 15 checks (placement,
+macros, grid, routing, drop, LVS, corners, parasitics, slack, clocks,
+electrical, constraints, exceptions and equivalence; DRC and the
+functional checks were not run) passed them all, with setup +46.6 ps, hold +9.75 ps, worst slew 308 ps,
+clock slew 47.4 ps and port skew 36.4 ps, and flat timing passed at func
+and shift SS (setup +6.2 ps, hold +10.6 ps) and at func FF (hold
++5.9 ps); its shift FF run had not ended when this record was written.
+That change is not in the flow yet: route-5 stays the recorded top until a
+whole run from a clean checkout carries it.

@@ -477,8 +477,8 @@ copy of route-3's database. A sign-off run of 15 checks (placement,
 macros, grid, routing, drop, LVS, corners, parasitics, slack, clocks,
 electrical, constraints, exceptions and equivalence; DRC and the
 functional checks were not run) passed them all, with setup +46.6 ps, hold +9.75 ps, worst slew 308 ps,
-clock slew 47.4 ps and port skew 36.4 ps, and flat timing passed at func
-and shift SS (setup +6.2 ps, hold +10.6 ps) and at func FF (hold
-+5.9 ps); its shift FF run had not ended when this record was written.
+clock slew 47.4 ps and port skew 36.4 ps, and flat timing passed in all
+four runs: func and shift SS (setup +6.2 ps, hold +10.6 ps), func and
+shift FF (hold +5.9 ps).
 That change is not in the flow yet: route-5 stays the recorded top until a
 whole run from a clean checkout carries it.

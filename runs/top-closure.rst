@@ -480,5 +480,5 @@ functional checks were not run) passed them all, with setup +46.6 ps, hold +9.75
 clock slew 47.4 ps and port skew 36.4 ps, and flat timing passed in all
 four runs: func and shift SS (setup +6.2 ps, hold +10.6 ps), func and
 shift FF (hold +5.9 ps).
-That change is not in the flow yet: route-5 stays the recorded top until a
-whole run from a clean checkout carries it.
+The flow's ECO takes 10% from the commit after 1c8caa4 on; route-5 stays
+the recorded top until a whole run from a clean checkout carries it.

@@ -28,12 +28,14 @@ set_propagated_clock [all_clocks]
 # where the view gave -3.0), and the setup that an east slice's read-command
 # input needs 40 ps longer (-16.5 ps at u_slice1's rd_row against +23.1).
 # The view's checks and arcs leave out the slice's own 5% derates on its
-# inner paths. For this repair alone the slices' arcs take an extra 5% early
+# inner paths. For this repair alone the slices' arcs take an extra 10% early
 # and their checks 50% late; sign-off and flat timing apply the constraints
 # as written. With 30% on the checks (the view's 128 ps for a falling
 # rd_row[18] became 167 ps) the ECO left +11 ps where flat timing then read
-# -5.2 ps, at u_slice3's rd_row input.
-set_timing_derate -early -cell_delay 0.90 [get_cells u_slice*]
+# -5.2 ps, at u_slice3's rd_row input. With an extra 5% early (route-5) flat
+# timing read -3.5 ps of hold at six crossbar inputs from the slices'
+# permute outputs; with 10% (trial eco-5) it read +10.6 ps.
+set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
 set_timing_derate -late -cell_check 1.50 [get_cells u_slice*]
 
 # The kit has one set of extraction rules, so both corners read the same

@@ -424,30 +424,165 @@ write side, whose registers sit beside the pins.
 Bus plan
 --------
 
-===============  =======  ======================  ===================  ==========  ==============
-Bus              Width    Path                    Stations             Layers      Feedthroughs
-===============  =======  ======================  ===================  ==========  ==============
-load-return      576      south edge to north     entry (south end of  M3, M5, M7  none
-                          edge inside the spine   the spine), middle
-                                                  (lanes beside the
-                                                  taps), exit (north
-                                                  end)
-load taps        4 x 128  middle station to each  registered in the    M4, M6      none
-                          slice's spine edge      slice's load FIFO
-permute out      4 x 144  slices' spine edges to  crossbar input       M4, M6      none
-                          the crossbar            registers
-permute back     4 x 128  crossbar to the slices  crossbar output      M4, M6      none
-                                                  registers
-read commands,   4 x 33   west strip through the  scheduler copies,    M4, M6      none
-op start, kill            channel to each slice   one per slice
-other op and     59       west strip through the  scheduler copies in  M4, M6      none
-load commands             channel, split beside   the channel, one
-                          the slices' pins        for each slice
-byte enables     64 and   mask partition through  mask registers,      M4, M6      none
-and compares     64       the channel             slice registers
-parity and kill  4 and 5  slices to the west      scheduler registers  M4, M6      none
-                          strip and back
-===============  =======  ======================  ===================  ==========  ==============
+Every bus between the levels is launched by a register and captured at
+the next edge, by a register or by the macros' read ports. On the way there
+are only wire, repeaters and hold cells, and logic only where a bus enters
+the block that captures it (the OR of the parity flags in the scheduler,
+for example). The buses, their stations and the edges at which their
+launching registers load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Width
+     - Launched by
+     - Edge
+     - Captured by
+   * - load-return bus
+     - 576
+     - ``ldi_*`` (word in cycle *e*), then each station
+     - stations at *e*, *e+1*, *e+2*
+     - entry, middle and exit stations, then ``ldo_*`` in cycle *e+3*
+   * - load taps
+     - 4 x 128
+     - middle station
+     - *e+1*
+     - slice's load FIFO
+   * - permute out
+     - 4 x 144
+     - slice's operand registers (vs2, and the indices from vs1)
+     - *L+2*
+     - crossbar input registers
+   * - permute back
+     - 4 x 128
+     - crossbar output registers
+     - *L+4*
+     - slice's S3
+   * - read commands, op start, kill
+     - 4 x 33
+     - scheduler copies in the west column, one per slice
+     - *t*, *L*, kill *L+4*
+     - macros' read ports and slice registers
+   * - other op and load commands
+     - 4 x 59
+     - scheduler copies in the channel, beside each slice's pins
+     - *t*, *L*, load commands one edge before their time at the port
+     - slice registers
+   * - mask commands and kill
+     - 29
+     - scheduler registers
+     - *L*, kill *L+4*
+     - mask partition's registers
+   * - byte enables
+     - 64
+     - mask partition's byte-enable registers
+     - *L+1*
+     - slice registers
+   * - compares
+     - 64
+     - slice's compare register
+     - *L+3*
+     - mask partition's stage register, written to the mask at *L+5*
+   * - parity flags
+     - 4
+     - slice's parity flag register
+     - *L+3*
+     - scheduler's kill registers
+   * - scalar value
+     - 64
+     - mask partition's scalar delay line
+     - *L+6*
+     - completion's scalar register, on ``scl_data`` in *L+8*
+   * - configuration ring
+     - 6 x 4
+     - each node's stage register, on ``ring_clk``
+     - every ring cycle
+     - the next node's stage register
+
+**As built.** The two tables below are read from the routed top by ``make
+bus-plan``, which runs ``scripts/bus_plan.tcl`` on the top's final database
+and names that database and the commit it ran at in the first line of its
+output. The figures here are from route-5 of the top, built from a clean
+checkout of commit 3c608ba, and the target writes them again from whatever
+final database the build holds. The script finds each bus by the pins at its
+partition ends or by the top's ports, and traces every bit through buffers
+and inverters to the register, partition pin or port at the other end. It
+fails when a pattern matches no pin, when a bus has another width than the
+one in the table above, when a bit of the load-return bus passes anything
+but buffers, inverters and registers, or when a net has no routed wire.
+
+The zones come from the placed partitions. The west column is everything
+west of the slices (the west strip, the mask partition and the gap beside
+it), the spine is split where it crosses the channel into north, centre and
+south, and the edge strips are the rowless strips between the slices and the
+die's north and south edges. Wire counts as over a partition when it lies
+more than 1 um inside its outline, so that pin access does not count. Wire
+per bit adds up the routed length of every net that a bit passes between its
+driver and its load, each net in full, so a net that also feeds another load
+counts with its branch. Repeaters are told apart by the flow's names.
+Planned repeaters are those of the repeater plan below (``repeater_*``),
+repair buffers come from the flow's slew, capacitance and wire-length repair
+(``wire*``, ``load_slew*``, ``fanout*``, ``rebuffer*``), hold cells are the
+kit's HB delay cells from hold repair, and port buffers are the ``input*``
+and ``output*`` buffers on the top's ports. The inverters that synthesis
+puts behind the scan flops, which have only a QN output, are not counted.
+
+.. include:: bus_plan_built.rst
+
+**Load-return bus.** Each bit passes exactly the three stations between
+``ldi_*`` and ``ldo_*`` and no partition. The middle station's lanes for the
+northern slices sit in the north half of the spine and those for the
+southern slices in the south half, so a bit has one long hop, entry to
+middle for the northern lanes and middle to exit for the southern ones, and
+one short hop, which carries hold cells. The long hops stay in the spine, on
+the vertical M3, M5 and M7. The repeater plan takes only links that leave a
+zone. The middle-to-exit nets of the southern lanes also feed a load tap on
+a slice, so most of them got planned repeaters, while the entry-to-middle
+runs of the northern lanes stay inside the spine and got their buffers from
+repair. The hold cells between the input ports and the entry station give
+the inputs the hold time that their budget asks at the fast corner (the run
+record "Routing of the top").
+
+**Load taps and permute traffic.** Both stay in the spine and end on the
+slices' spine edges. The middle station's lanes and the crossbar's quarters
+sit beside the pins they serve, so these hops are short and need no planned
+repeaters. Their hold cells pad the short hops against the slices' port
+budgets.
+
+**Commands.** The read commands, the op start and the kill leave the
+scheduler's registers in the west column, cross the mask partition or run
+along its north edge, and follow the channel to the slices' channel edges.
+Over the mask partition they use M6 and M7, which it leaves free, and in the
+strip along its north edge, which its abstract leaves open, the lower
+layers. These are the longest links of the top, up to the far slices' pins
+near the channel's east end. A few read-command bits were among the links
+that the repeater plan left to repair, and they got no buffer, only a large
+inverter behind their register, so each runs as one net, the longest of the
+row. The other op and load commands leave the copies in the channel, so
+their last hop is short and unbuffered. Their inputs leave the issue and
+scheduler logic in the west column in DA and reach the channel once for all
+four copies, which the Drivers column of the row "register inputs" shows, on
+the same route as the read commands. The mask commands stay in the west
+column, between the scheduler and the mask partition's west edge.
+
+**Mask loop, scalar and ring.** Byte enables and compares leave and enter
+the mask partition's east edge at the channel's mouth and run along the
+channel to the slices' channel edges, with planned repeaters and no wire
+over any partition. The parity flags run from the slices' spine edges
+through the spine and the channel to the scheduler's logic in the west
+column. The scalar value runs from the mask partition's west edge to the
+completion logic in the west strip, and two of its nets jog on M7 just
+inside that edge. The ring's hops from one slice to the slice across the
+spine run unbuffered, because both ends lie in the channel's zone of the
+repeater plan, which is acceptable at the ring's 5 ns cycle.
+
+**Feedthroughs.** There are none. No partition has a port that passes a
+signal through (the section on partition ports), the load-return bus passes
+no partition, and no bus has wire over a slice. The only bus wire inside a
+partition's outline is the command and scalar wire over the mask partition
+named above. Resets, the partitions' loaded flags, scan chains and clocks
+are not buses and are left out of the tables.
 
 **Long links.** A top net between the west column, the channel and the
 spine that is longer than 60 um is routed in the plan over the tiles that
@@ -470,10 +605,12 @@ byte enables, far slices    800 ps        +613 ps    mask's east edge,
 compare bits into the mask  800 ps        +660 ps    channel, mask's edge
 ==========================  ============  =========  =====================
 
-The load-return bus and the permute traffic cross only in the spine, on
-orthogonal layers, and neither crosses a slice. The channel carries about 500
-east-west signals at its mouth, against about 740 tracks on M2, M4 and M6 in
-its 11.88 um, and holds only routing and repeaters.
+The load-return bus and the permute traffic meet only in the spine, where
+the bus's long runs take the vertical layers and the permute wires mostly
+the horizontal ones, and neither crosses a slice. The channel carries about
+500 east-west signals at its mouth, against about 740 tracks on M2, M4 and
+M6 in its 11.88 um, and holds the late command copies besides routing and
+repeaters.
 
 Power
 -----

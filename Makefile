@@ -100,6 +100,7 @@ build/%/floorplan.tcl: build/$$*/reports/asap7/$$*/base/synth_stat.txt flow/scri
 include flow/huaihe_vrf/top.mk
 include mk/scan.mk
 include mk/bus_plan.mk
+include mk/handoff.mk
 
 # Checks of every landing
 #

@@ -77,12 +77,149 @@ partition and eight for each slice from bit 15 on. The last chain of each
 group holds that level's ``ring_clk`` registers. In functional mode
 ``scan_en`` must be 0. Shift runs at 100 MHz on both clocks.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-The hand-off set for each of ``huaihe_vrf``, ``vrf_slice`` and ``vrf_mask`` is
-the GDS, the abstract LEF, Liberty views at SS, TT and FF, the netlist, SPEF
-and the constraints of each mode. The partitions' Liberty views are written
-from constraints without a driving cell, one corner per session. Figures that
-rest on the register-file macro's typical-only view are estimates. The
-README says which of these the current revision builds.
+``make handoff`` writes the hand-off set of each level under
+``build/handoff/<level>/``. It reads the final databases that ``make
+signoff`` left in ``build/<level>/`` and runs no flow stage, so it can be
+repeated at any time without touching a signed-off level. When an input is
+missing it stops before writing anything and names each missing file.
+
+=====================================  ==============================================================
+File                                   Contents
+=====================================  ==============================================================
+``<level>.gds``                        layout, the top's with both partitions
+``<level>.lef``                        abstract from ``write_abstract_lef``
+``<level>_SS.lib``, ``_TT``, ``_FF``   timing model of each corner
+``<level>.v``, ``<level>.pg.v``        layout netlist without and with supply pins
+``<level>_SS.spef``, ``_TT``, ``_FF``  parasitics of each corner
+``<level>.func.sdc``, ``.shift.sdc``   constraints of each mode as signed off
+``<partition>.budget.<mode>.sdc``      port budgets of a partition (see below)
+``MANIFEST.csv``                       every file with its corner or mode, size and SHA-256, the file
+                                       it was made from, the level's routed database with its
+                                       SHA-256, and the git commit
+=====================================  ==============================================================
+
+The flow's GDS of the top already holds the partitions' layouts, since the
+top's configuration names them for the merge. ``make handoff`` checks that
+every cell under each partition holds the shapes and instances of the
+partition's own GDS, and merges a partition whose cell is empty. Library
+and via cells that several levels share hold their shapes once per level,
+on top of each other, as the flow's merge leaves them. The register-file
+macro has no layout in the kit, so its cell is empty in every GDS.
+
+The partitions' Liberty views and abstracts are the ones that ``make
+vrf_slice-views`` and ``make vrf_mask-views`` wrote, and are copied. The
+top's are written by ``make handoff`` with the flow's view script, with the
+partitions by their own views. Every timing model comes from a session with
+one corner loaded and from the functional mode's clocks and case analysis
+alone, without a driving cell, margins or derates. The register-file macro
+has a typical view only, so every timing view that rests on it is an
+estimate. The kit has one set of extraction rules, so the three SPEF files
+of a level hold the same extraction. The mode constraints are the files
+that ``signoff/<level>.toml`` names, read on the routed layout as sign-off
+reads them and written out whole by ``write_sdc`` at SS. Their port delays
+name the register nearest the mean clock arrival as ``-reference_pin``, and
+the committed mode files give the reason for each exception.
+
+To rebuild the set, run ``make signoff`` (or bring each level's final
+database up to date), then ``make huaihe_vrf-flat-timing`` for the port
+slacks, then ``make handoff``. ``HANDOFF_THREADS`` sets the threads of each
+OpenROAD session (2 by default). The whole set took about five minutes on
+the route-5 databases, and none of it is committed.
+
+Partition port budgets
+----------------------
+
+Every port of a partition meets a register in the top or in the other
+partition within one cycle. The partition's own constraints give the part
+of the cycle that is spent outside it, as an input or output delay against
+the mean clock arrival at its registers, and the partition was closed
+against those budgets alone. The top holds a budget when flat timing of
+both levels, with each level's netlist and extracted parasitics, meets
+setup and hold through the port.
+
+The tables give each port group of the partition's port constraints, and
+the scan ports, with its budget in each mode and the worst slack that flat
+timing gave through it at SS and FF, over every instance of the partition
+and both modes. A budget is the maximum input or output delay in ps, and
+every minimum delay is 0. In ``shift`` both clocks run at 10 ns. A slack of
+"none" marks a port that no timed path crosses (the top ties ``slice_id``
+to constants). The figures come from the flat timing of the route-5
+databases, the current main build, and will be replaced by those of the
+final run.
+
+.. port budget table, rewritten by make port-budget-table RUN=<run>
+
+Generated by ``scripts/port_budgets.py`` from the flat timing of route-5 of the top
+(``make huaihe_vrf-flat-timing``).
+
+``vrf_slice``:
+
+=================  ===  ===========================  =========  ==========  ========  =======  ========  =======
+Port group         Dir  Clock (func period)          Func (ps)  Shift (ps)  Setup SS  Hold SS  Setup FF  Hold FF
+=================  ===  ===========================  =========  ==========  ========  =======  ========  =======
+``rst_n``          in   clk (1111)                   550        550         +228.6    +418.5   +630.4    +199.3
+``hs_rst_n``       in   clk (1111)                   550        550         +272.3    +386.8   +648.2    +174.6
+``rd_en``          in   clk (1111)                   550        550         +70.9     +249.2   +518.5    +70.4
+``rd_row``         in   clk (1111)                   550        550         +11.0     +295.0   +483.6    +105.8
+``opr_*``          in   clk (1111)                   550        550         +287.8    +119.2   +661.8    +42.6
+``ex_*``           in   clk (1111)                   550        550         +158.2    +126.3   +583.2    +42.2
+``kill``           in   clk (1111)                   550        550         +288.8    +296.3   +645.3    +141.7
+``ld_take``        in   clk (1111)                   550        550         +445.0    +213.5   +739.7    +90.7
+``ld_wr``          in   clk (1111)                   550        550         +508.3    +209.9   +774.1    +93.0
+``ld_vd``          in   clk (1111)                   550        550         +669.0    +108.1   +878.1    +46.7
+``ring_loaded``    out  clk (1111)                   550        550         +357.2    +274.9   +682.0    +148.7
+``perm_res``       in   clk (1111)                   650        650         +576.8    +129.6   +835.9    +24.2
+``ld_data``        in   clk (1111)                   650        650         +509.0    +132.7   +826.2    +25.6
+``perm_data``      out  clk (1111)                   650        650         +688.4    -3.5     +848.7    +11.8
+``perm_idx``       out  clk (1111)                   650        650         +770.8    +0.4     +886.9    +17.1
+``perr``           out  clk (1111)                   650        650         +96.6     +524.2   +513.7    +285.4
+``be``             in   clk (1111)                   800        800         +411.4    +157.8   +697.7    +68.4
+``cmp_bits``       out  clk (1111)                   800        800         +483.1    +150.5   +748.1    +65.4
+``ring_in``        in   ring_clk (5000)              3000       3000        +4190.3   +198.9   +4508.8   +93.0
+``ring_rst_n``     in   ring_clk (5000)              3000       3000        +4316.9   +207.3   +4619.0   +100.5
+``ring_hs_rst_n``  in   ring_clk (5000)              3000       3000        +4332.4   +254.5   +4631.5   +125.3
+``slice_id``       in   ring_clk (5000)              3000       3000        none      none     none      none
+``ring_out``       out  ring_clk (5000)              3000       3000        +4190.3   +140.3   +4508.8   +71.7
+``scan_in``        in   clk (1111), ring_clk (5000)  550        2500        +48.5     +77.9    +280.0    +36.9
+``scan_out``       out  clk (1111), ring_clk (5000)  550        2500        +92.6     +144.8   +315.4    +76.6
+=================  ===  ===========================  =========  ==========  ========  =======  ========  =======
+
+``vrf_mask``:
+
+=================  ===  ===========================  =========  ==========  ========  =======  ========  =======
+Port group         Dir  Clock (func period)          Func (ps)  Shift (ps)  Setup SS  Hold SS  Setup FF  Hold FF
+=================  ===  ===========================  =========  ==========  ========  =======  ========  =======
+``rst_n``          in   clk (1111)                   300        300         +805.0    +104.7   +942.7    +30.8
+``hs_rst_n``       in   clk (1111)                   300        300         +805.2    +103.8   +943.3    +30.3
+``mk_*``           in   clk (1111)                   300        300         +191.5    +92.6    +555.3    +27.5
+``kill``           in   clk (1111)                   300        300         +313.6    +166.2   +657.3    +64.2
+``scl_value``      out  clk (1111)                   300        300         +595.5    +150.4   +822.5    +67.0
+``ring_loaded``    out  clk (1111)                   300        300         +823.4    +62.3    +934.9    +28.8
+``cmp_in``         in   clk (1111)                   800        800         +483.1    +150.5   +748.1    +65.4
+``be``             out  clk (1111)                   800        800         +411.4    +157.8   +697.7    +68.4
+``ring_in``        in   ring_clk (5000)              3000       3000        +4471.6   +123.1   +4744.8   +31.5
+``ring_rst_n``     in   ring_clk (5000)              3000       3000        +4674.5   +131.5   +4845.5   +36.1
+``ring_hs_rst_n``  in   ring_clk (5000)              3000       3000        +4688.4   +122.1   +4851.8   +31.3
+``ring_out``       out  ring_clk (5000)              3000       3000        +4245.2   +270.9   +4577.5   +153.1
+``scan_in``        in   clk (1111), ring_clk (5000)  300        2500        +75.4     +126.2   +330.9    +46.0
+``scan_out``       out  clk (1111), ring_clk (5000)  300        2500        +434.0    +129.9   +528.2    +71.9
+=================  ===  ===========================  =========  ==========  ========  =======  ========  =======
+
+.. end of port budget table
+
+In these figures every group holds its budget at FF, and every group but
+one at SS. The slices' permute operands (``perm_data``) reach the
+crossbar's input registers up to 3.5 ps early at SS in both modes, and the
+permute indices (``perm_idx``) clear by only 0.4 ps. This is the flat
+timing miss that stands in ``signoff/pending``, and the run record "Closure
+of the top" gives its cause. Each partition signed off against its budgets
+alone, so the repair belongs to the top's side of those paths. The tightest
+setup is on the read rows of ``u_slice3`` (``rd_row``, +11.0 ps), which the
+arbiter drives across the channel.
+
+``make handoff`` writes the same budgets for each partition and mode as
+``<partition>.budget.<mode>.sdc``, grouped as in the tables, with the flat
+timing slack of each group in a comment above it.

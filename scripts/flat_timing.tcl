@@ -226,6 +226,37 @@ foreach {instance level} $instances {
             $mode $corner $instance $direction [llength $pins] {*}$slacks]
     }
 }
+
+# Worst slack through each port of each partition instance, for the port
+# budget table (scripts/port_budgets.py). Clock pins and scan_en carry no
+# data paths.
+set stream [open $out/ports.csv w]
+puts $stream "mode,corner,instance,partition,port,direction,pins,setup_ps,hold_ps"
+foreach {instance level} $instances {
+    set ports {}
+    foreach pin [get_pins -of_objects [get_cells $instance]] {
+        set port [regsub {\[\d+\]$} [string range [get_full_name $pin] [string length $instance/] end] {}]
+        if {$port ni {clk ring_clk scan_en}} {
+            dict lappend ports $port $pin
+        }
+    }
+    dict for {port pins} $ports {
+        set row [list $mode $corner $instance $level $port [get_property [lindex $pins 0] direction] [llength $pins]]
+        foreach delay {max min} {
+            set slack ""
+            foreach path [find_timing_paths -path_delay $delay -through $pins] {
+                set value [get_property $path slack]
+                if {$slack eq "" || $value < $slack} {
+                    set slack $value
+                }
+            }
+            lappend row [expr {$slack eq "" ? "" : [format %.1f $slack]}]
+        }
+        puts $stream [join $row ,]
+    }
+}
+close $stream
+puts "flat_timing: port slacks in $out/ports.csv"
 if {$setup < 0} {
     fail "setup violated"
 }

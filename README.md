@@ -104,6 +104,8 @@ targets are:
 | `make huaihe_vrf-flat-timing` | flat timing of both levels with each level's netlist and extracted parasitics, func and shift at SS and FF |
 | `make huaihe_vrf-bumps` | the bump feed points for the top's IR-drop check, `signoff/huaihe_vrf.power.toml` |
 | `make scan-shift-vrf_slice`, `-vrf_mask`, `-huaihe_vrf` | flush a pattern through every scan chain of a level's layout netlist |
+| `make handoff` | the hand-off set of every level from the final databases under `build/handoff/`, with `MANIFEST.csv` (`doc/integration.rst`, "Hand-off set"); it needs `make huaihe_vrf-flat-timing` first for the partitions' budget SDC |
+| `make bus-plan` | the bus plan as built, read from the top's final database into `doc/bus_plan_built.rst` |
 | `make fourstate`, `make lint` | four-state reset simulation in Icarus, Verilator lint |
 
 The test command is:

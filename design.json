@@ -52,7 +52,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=latency"
     ]
   },
   "spec": "doc/interface.rst",

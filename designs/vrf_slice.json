@@ -63,7 +63,8 @@
       "+test=ring_reset",
       "+test=ring",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=latency"
     ]
   },
   "spec": "doc/plan.rst",

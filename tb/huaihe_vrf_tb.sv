@@ -28,6 +28,7 @@ module huaihe_vrf_tb;
     localparam int F_MASK_PROBE = 10;
     localparam int F_PERM_PROBE = 11;
     localparam int F_RESET_TRY = 12;
+    localparam int F_USE_PROBE = 13;
     localparam int F_SCHEDULED = 1;
     localparam int F_SEEDED = 2;
     localparam int F_VALID = 3;
@@ -583,6 +584,7 @@ module huaihe_vrf_tb;
         flight_done[slot] = 64'h7FFFFFFFFFFFFFFF;
         flight_on_plan[slot] = 1'b0;
         flight_count++;
+        note_use(slot);
         last_accept = n;
         last_progress = n;
         if (presented_cmd >= 0) begin
@@ -663,6 +665,7 @@ module huaihe_vrf_tb;
                 end
                 if (kills_left[cmd] > 0 && !flush_active && leave + 5 < flush_from) begin
                     flush_from = leave + 5;
+                    kill_accept = leave == flight_accept[slot] + 1 ? flight_accept[slot] : -1;
                 end
             end
         end
@@ -756,6 +759,7 @@ module huaihe_vrf_tb;
         end
 
         // Figures
+        measure_use((flight_head + QUEUE_DEPTH - 1) % QUEUE_DEPTH, n, cmd >= 0 && command[96 + F_USE_PROBE]);
         if (!cmp_retry && cmd >= 0 && command[96 + F_MASK_PROBE] && n == flight_accept[(flight_head + QUEUE_DEPTH - 1) % QUEUE_DEPTH] + 9) begin
             int distance;
             distance = int'(flight_accept[(flight_head + QUEUE_DEPTH - 1) % QUEUE_DEPTH] - mask_anchor);
@@ -793,6 +797,7 @@ module huaihe_vrf_tb;
             slot_bank[slot_next] = int'(ldi_side[3:2]);
             slot_next = (slot_next + 1) % 32;
             last_load_edge = n + 12;
+            note_load(n);
         end
         if (n < 4) begin
             return;
@@ -823,6 +828,115 @@ module huaihe_vrf_tb;
             if (latency > bus_latency_max) begin
                 bus_latency_max = latency;
             end
+        end
+    endfunction
+
+    // Bus latencies at the ports. An internal bus shows only in results, so
+    // these figures count ops that completed unstalled and were not retried,
+    // and the program's read-back checks their values.
+    localparam int WRITER_OP = 0;
+    localparam int WRITER_PERMUTE = 1;
+    localparam int WRITER_LOAD = 2;
+
+    longint writer_cycle [128];
+    int writer_kind [128];
+    int flight_use_distance [QUEUE_DEPTH];
+    int flight_use_kind [QUEUE_DEPTH];
+    int use_best [3] = '{-1, -1, -1};
+    int completion_worst = -1;
+    int scalar_worst = -1;
+    longint kill_accept = -1;
+    int kill_ready_max = -1;
+
+    initial begin
+        for (int i = 0; i < 128; i++) begin
+            writer_cycle[i] = -1000;
+            writer_kind[i] = WRITER_OP;
+        end
+    end
+
+    // A load's word on ldi_* in cycle e counts as the writer from e.
+    function automatic void note_load(input longint n);
+        writer_cycle[int'(ldi_side[8:2])] = n;
+        writer_kind[int'(ldi_side[8:2])] = WRITER_LOAD;
+    endfunction
+
+    function automatic void note_use(input int slot);
+        logic [71:0] u;
+        longint youngest;
+        u = flight_uop[slot];
+        youngest = -1000;
+        flight_use_distance[slot] = -1;
+        flight_use_kind[slot] = WRITER_OP;
+        for (int i = 0; i < source_count(opcode_of(u)); i++) begin
+            if (writer_cycle[source(u, i)] > youngest) begin
+                youngest = writer_cycle[source(u, i)];
+                flight_use_kind[slot] = writer_kind[source(u, i)];
+            end
+        end
+        if (youngest > -1000) begin
+            flight_use_distance[slot] = int'(flight_accept[slot] - youngest);
+        end
+        if (writes_vector(opcode_of(u))) begin
+            writer_cycle[vd_of(u)] = flight_accept[slot];
+            writer_kind[vd_of(u)] = opcode_of(u) == 6'h20 ? WRITER_PERMUTE : WRITER_OP;
+        end
+    endfunction
+
+    function automatic void measure_use(input int slot, input longint n, input bit probe);
+        int kind;
+        if (cmp_retry || n != flight_accept[slot] + 9) begin
+            return;
+        end
+        if (int'(n - flight_accept[slot]) > completion_worst) begin
+            completion_worst = int'(n - flight_accept[slot]);
+        end
+        if (is_scalar(opcode_of(flight_uop[slot])) && scl_valid && int'(n - flight_accept[slot]) > scalar_worst) begin
+            scalar_worst = int'(n - flight_accept[slot]);
+        end
+        kind = flight_use_kind[slot];
+        if (probe && flight_use_distance[slot] > 0 &&
+            (use_best[kind] < 0 || flight_use_distance[slot] < use_best[kind])) begin
+            use_best[kind] = flight_use_distance[slot];
+        end
+    endfunction
+
+    always @(posedge clk) begin
+        longint n;
+        n = cycle + 1;
+        if (started && kill_accept >= 0 && n > kill_accept && !iss_ready) begin
+            if (int'(n - kill_accept) > kill_ready_max) begin
+                kill_ready_max = int'(n - kill_accept);
+            end
+            kill_accept = -1;
+        end
+    end
+
+    // A late mask read or permute fails the completion or read-back checks.
+    // This one fails a program whose probes no longer reach the five cycles
+    // that the specification allows a masked op behind its compare.
+    function automatic void bus_figures();
+        if (mask_loop_best > 5) begin
+            fail($sformatf("no masked op read its compare's mask within 5 cycles without a stall (best %0d)",
+                           mask_loop_best));
+        end
+        if (use_best[WRITER_OP] >= 0) begin
+            $display("FIGURE bypass_cycles %0d", use_best[WRITER_OP]);
+        end
+        if (use_best[WRITER_PERMUTE] >= 0) begin
+            $display("FIGURE permute_use_cycles %0d", use_best[WRITER_PERMUTE]);
+        end
+        if (use_best[WRITER_LOAD] >= 0) begin
+            $display("FIGURE load_use_cycles %0d", use_best[WRITER_LOAD]);
+        end
+        if (completion_worst >= 0) begin
+            $display("FIGURE completion_cycles %0d", completion_worst);
+        end
+        if (scalar_worst >= 0) begin
+            $display("FIGURE scalar_cycles %0d", scalar_worst);
+        end
+        if (kill_ready_max >= 0) begin
+            $display("FIGURE kill_ready_cycles %0d", kill_ready_max);
         end
     endfunction
 
@@ -1295,6 +1409,7 @@ module huaihe_vrf_tb;
         if (permute_worst >= 0) begin
             $display("FIGURE permute_cycles %0d", permute_worst);
         end
+        bus_figures();
         if (zero_checks == 0) begin
             fail("scl_data was never checked between a reset and the first scalar result");
         end

@@ -3,10 +3,8 @@ Design review
 
 The plan was reviewed against the requirements by readers who had no part in
 it. They worked concrete cases through it and reported only faults they could
-show. A second reading of the plan and the requirements added the rows S1 to
-S4. Each row gives the failing case, its severity, the fix now in the
-specification (or the reason for none) and the bench run or flow run that
-covers it. Bench runs are named by their plusargs.
+show. Rows S1 to S4 come from a second reading of the plan and the
+requirements. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -24,20 +22,23 @@ covers it. Bench runs are named by their plusargs.
      - serious
      - The scheduler's per-slice read-command registers load at edge *L* and
        drive the macros' pins through the RA cycle.
-     - ``test=hazard`` (read after write at distances 1 to 10); placed timing of the slice's read-command inputs. Flat timing of the path to the farthest macro has not been run yet.
+     - ``test=hazard`` (read after write at distances 1 to 10), placed
+       timing of the read-command inputs of the slice, and flat timing of
+       the routed top (route-5), where the read rows of ``u_slice3`` hold
+       setup by 11.0 ps at SS.
    * - R2
      - A compare delayed in DA by a bank conflict writes its mask one cycle
        late, and a masked op five cycles after it reads the old mask.
      - serious
      - The mask partition forwards the value being written to a read of the
-       same register in that cycle; the scheduler holds a masked op in DA
+       same register in that cycle. The scheduler holds a masked op in DA
        while a writer of its mask is in RA, RD or EX.
      - ``test=mask`` (readers at distances 1 to 6, a compare delayed by one and by two cycles)
    * - R3
      - A killed op's result reaches younger ops through the bypass, and they
        complete normally.
      - serious
-     - A kill flushes: every op accepted after the killed one is killed too
+     - A kill flushes. Each op accepted after the killed one is killed too,
        and ``iss_ready`` stays low until all have completed. This replaces
        the poison bits of the first plan (see S3).
      - ``test=parity`` (ops at distances 1 to 9 behind a killed op)
@@ -45,22 +46,24 @@ covers it. Bench runs are named by their plusargs.
      - A stored upset, or an unwritten register after power-up, fails every
        retry and the core hangs.
      - serious
-     - Zero with good parity is written to every row after a core reset; a
-       second retry of one ROB entry is uncorrectable by the core's rule;
-       both read-path and stored injection exist.
-     - ``test=parity`` (both injections), ``test=core_reset`` (every register zero after reset). The four-state simulation after reset has not been run yet.
+     - Zero with good parity is written to all rows after a core reset. A
+       second retry of one ROB entry is uncorrectable by the rule of the
+       core. Both read-path and stored injection exist.
+     - ``test=parity`` (both injections), ``test=core_reset`` (every
+       register zero after reset), and the four-state reset check of ``make
+       own-checks``, which passed on route-5.
    * - R5
      - After a lone reset of one side of a toggle handshake, the core's copy
        of a control register depends on how many writes came before.
      - serious
      - Transfers run continuously, the destination follows the request
        while in reset, and the source side is reset only when both domains
-       are, so every copy is reloaded after either reset.
+       are, and each copy is reloaded after either reset.
      - ``test=core_reset`` and ``test=ring_reset`` (each reset alone in mid-traffic, every control register read back)
    * - R6
      - Bus words and ring nibbles in the first cycle after reset are lost.
      - serious
-     - Stations and ring stage registers have no reset; only the tap and the
+     - Stations and ring stage registers have no reset. Only the tap and the
        node decoders do.
      - ``test=core_reset`` (bus words in the first cycles after reset), ``test=ring_reset`` (packets from *k* to *k+5*)
    * - R7
@@ -74,28 +77,31 @@ covers it. Bench runs are named by their plusargs.
      - A permute and an execute op issued three cycles apart collide on the
        completion port and a bank's write port.
      - serious
-     - Every op writes and completes at *L+8*; every mask write is at *L+5*.
-       Only loads reserve slots.
+     - Each op writes and completes at *L+8*, and each mask write is at
+       *L+5*. Only loads reserve slots.
      - ``test=workload`` (permutes mixed into the sustained stream)
    * - R9
      - The kit's macro model ORs written data and ignores ``wmask_in``.
      - serious
-     - The project's own model writes only masked columns and is named in
-       every simulation.
-     - ``test=hazard`` and ``test=ops`` (predicated writes and reused registers) on RTL. Gate-level runs have not been made yet.
+     - The project's model writes only masked columns and is named in each
+       simulation.
+     - ``test=hazard`` and ``test=ops`` (predicated writes and reused
+       registers) on RTL, and the gate-level bench (``gatesim``) of the
+       sign-off runs of the top (route-3, route-5).
    * - R10
      - Over a slice the top owns only M7, which is vertical, so the 576-bit
        bus cannot run over the slices.
      - serious
      - A spine of about 40 um carries the bus on M5 and M7.
-     - Global route of the top with no overflow: 0 overflowing edges once
-       the channel and the gap beside the mask partition were widened (the
-       run record "Routing of the top").
+     - Global route of the top with 0 overflowing edges once the channel
+       and the gap beside the mask partition were widened (the run record
+       "Routing of the top").
    * - R11
      - With random tags about a quarter of two-source ops meet a bank
        conflict, which gives 0.81 op per cycle.
      - serious
-     - None in hardware: each bank has one read port by the requirements.
+     - None in hardware, because each bank has one read port by the
+       requirements.
        The rate is specified for ops whose sources lie in distinct banks,
        and the interface document tells the renamer to spread tags.
      - ``test=workload`` (``operand_gbps`` on a conflict-free stream, ``random_tag_gbps`` on random tags)
@@ -104,21 +110,22 @@ covers it. Bench runs are named by their plusargs.
        flops and overfills the top.
      - serious
      - One 16:1 select between input and output registers.
-     - The top's first synthesis: 21,157 cells of its own, 13,310 of them
-       in the one-rank crossbar. The top's planned size is corrected to
-       21,000.
+     - The first synthesis of the top, with 21,157 cells of its own,
+       13,310 of them in the one-rank crossbar. The planned size of the top
+       is corrected to 21,000.
    * - R13
-     - With one feed point a bump, the top's IR drop exceeds its share.
+     - With one feed point a bump, the IR drop of the top exceeds its share.
      - serious
-     - Shares of 0.5% per partition and 2.5% for the top; bumps modelled as
-       points under the pad on a 50 um grid for each rail.
-     - The ``ir`` check at every level. Not run yet.
+     - Shares of 0.5% per partition and 2.5% for the top. Bumps are
+       modelled as points under the pad on a 50 um grid for each rail.
+     - The ``ir`` check at every level, which passes (mask 0.165%, slice
+       0.467%, top 2.27%).
    * - R14
-     - The mask partition's straps end on M5 and the top's next layer above
-       it is M7, both vertical.
+     - The straps of the mask partition end on M5 and the next layer of the
+       top above it is M7, both vertical.
      - minor
      - M6 straps over the mask partition.
-     - The ``grid`` and ``ir`` checks at the top. Not run yet.
+     - The ``grid`` and ``ir`` checks at the top, which pass at route-5.
    * - R15
      - Sizing ``MASK_REGS`` toward 18,000 cells was held to add logic for
        size.
@@ -140,13 +147,13 @@ covers it. Bench runs are named by their plusargs.
        holds the result.
      - serious
      - S6 keeps the written data and enables one more cycle as a bypass
-       source; the macro model returns X for such a read.
+       source. The macro model returns X for such a read.
      - ``test=hazard`` (distance 7 through every operand slot, and the predicated same-edge wait)
    * - S3
      - A killed op is retried after a younger masked write to the same
        register has completed, and overwrites it.
      - serious
-     - The flush of R3: no op after a killed one completes normally, so the
+     - The flush of R3. No op after a killed one completes normally, and the
        retry replays them all in order.
      - ``test=parity`` (a younger masked write of the killed op's register)
    * - S4

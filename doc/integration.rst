@@ -1,10 +1,7 @@
 Integration notes
 =================
 
-These notes are for the core that instantiates Huaihe-VRF. The behaviour at
-the ports is specified in the interface document, and the structure and
-floorplan in the plan. Here we collect what the core and the chip must do
-for the cluster to work as specified.
+These notes are for the core that instantiates Huaihe-VRF.
 
 Placement in the core
 ---------------------
@@ -14,47 +11,48 @@ scalar, completion, ring, clock and reset ports are on the west edge,
 facing the scheduler and the integer core, with ``clk`` and ``ring_clk`` at
 its middle. Scan ports sit beside the ends of their chains: most on the
 west edge, those of the chains of the two eastern slices on the east edge
-at the channel's end (y 95 to 107 um), and a few of the top's chains on the
-north and south edges just west of the bus pins. The load-return bus enters on the
-south edge under the spine (``ldi_*``) and leaves on the north edge
-(``ldo_*``), so the load-store unit should sit south of the cluster and the
-floating-point cluster north of it. The bus is registered at entry and exit.
-The load-store unit's register and wire may take up to 450 ps to reach
-``ldi_*``, and the floating-point cluster's wire and setup up to 550 ps after
-``ldo_*``.
+at the east end of the channel (y 95 to 107 um), and a few of the top chains
+on the north and south edges just west of the bus pins.
 
-Signal routing of the cluster uses M1 to M7. M8 and M9 carry power only, and
-the chip's bump grid should give each rail a bump every 50 um; the sign-off
-of the cluster assumes that.
+The load-return bus enters on the south edge under the spine (``ldi_*``)
+and leaves on the north edge (``ldo_*``). The load-store unit should
+therefore sit south of the cluster and the floating-point cluster north of
+it. The bus is registered at entry and exit. The register and wire of the
+load-store unit may take up to 450 ps to reach ``ldi_*``, and the wire and
+setup of the floating-point cluster up to 550 ps after ``ldo_*``.
+
+Signal routing of the cluster uses M1 to M7. M8 and M9 carry power only.
+The bump grid of the chip should give each rail a bump every 50 um, as the
+sign-off of the cluster assumes.
 
 Clocks and resets
 -----------------
 
-``clk`` (900 MHz) and ``ring_clk`` (200 MHz) are asynchronous. Every crossing
-between them is inside the cluster, in its own synchronizers, so the chip
+``clk`` (900 MHz) and ``ring_clk`` (200 MHz) are asynchronous. All crossings
+between them are inside the cluster, in its synchronizers, and the chip
 needs no relation between the two.
 
 Both resets are synchronized inside the cluster. At power-up both must be
 asserted together for at least eight ``ring_clk`` cycles with both clocks
 running. After that each may be asserted alone at any time. A core reset
 drops ops in flight, clears the register file to zero with good parity and
-keeps the ring's registers; ``iss_ready`` is first high 41 cycles after the
-edge at which ``rst_n`` is first sampled high. A ring reset clears the control registers and disturbs
-no core traffic.
+keeps the ring registers. ``iss_ready`` is first high 41 cycles after the
+edge at which ``rst_n`` is first sampled high. A ring reset clears the
+control registers and disturbs no core traffic.
 
 What the core must do
 ---------------------
 
-- Issue ops only while ``iss_ready`` is high, and never drop an accepted op.
+- Issue ops only while ``iss_ready`` is high, and do not drop an accepted op.
 - Spread vector register tags over the four banks (tag bits [1:0]). Two
-  sources in one bank cost one cycle; the sustained rate of one op per cycle
+  sources in one bank cost one cycle. The sustained rate of one op per cycle
   holds only for ops whose sources lie in distinct banks.
 - Issue a reader of a vector load's destination at least 11 cycles after the
   load word was on ``ldi_*``, and issue no writer of that register in that
   time.
-- Predicated ops write in place: a predicated op must name as ``vd`` the
+- Predicated ops write in place. A predicated op must name as ``vd`` the
   register that holds the bytes to be kept.
-- On ``cmp_retry``, reissue that op and every op accepted after it, in order,
+- On ``cmp_retry``, reissue that op and each op accepted after it, in order,
   once ``iss_ready`` is high again. A second retry of the same ROB entry
   means a stored error in the register file, which the core reports as
   uncorrectable.
@@ -66,7 +64,7 @@ The ring has six nodes: the top (node 0), the mask partition (node 1) and
 slices 0 to 3 (nodes 2 to 5), visited in the order 0, 1, 2, 3, 5, 4. A packet
 takes seven ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. The ring
 controller of the chip should keep the ring idle for four cycles after
-``ring_rst_n`` rises; earlier packets pass unserved.
+``ring_rst_n`` rises. Earlier packets pass unserved.
 
 Scan
 ----
@@ -96,28 +94,30 @@ File                                   Contents
 ``<level>_SS.spef``, ``_TT``, ``_FF``  parasitics of each corner
 ``<level>.func.sdc``, ``.shift.sdc``   constraints of each mode as signed off
 ``<partition>.budget.<mode>.sdc``      port budgets of a partition (see below)
-``MANIFEST.csv``                       every file with its corner or mode, size and SHA-256, the file
+``MANIFEST.csv``                       each file with its corner or mode, size and SHA-256, the file
                                        it was made from, the level's routed database with its
                                        SHA-256, and the git commit
 =====================================  ==============================================================
 
-The flow's GDS of the top already holds the partitions' layouts, since the
-top's configuration names them for the merge. ``make handoff`` checks that
-every cell under each partition holds the shapes and instances of the
-partition's own GDS, and merges a partition whose cell is empty. Library
+The GDS of the top from the flow already holds the partition layouts,
+because the top configuration names them for the merge. ``make handoff``
+checks that each cell under each partition holds the shapes and instances
+of the partition GDS, and merges a partition whose cell is empty. Library
 and via cells that several levels share hold their shapes once per level,
-on top of each other, as the flow's merge leaves them. The register-file
-macro has no layout in the kit, so its cell is empty in every GDS.
+on top of each other, as the merge of the flow leaves them. The
+register-file macro has no layout in the kit, and its cell is empty in each
+GDS.
 
-The partitions' Liberty views and abstracts are the ones that ``make
-vrf_slice-views`` and ``make vrf_mask-views`` wrote, and are copied. The
-top's are written by ``make handoff`` with the flow's view script, with the
-partitions by their own views. Every timing model comes from a session with
-one corner loaded and from the functional mode's clocks and case analysis
-alone, without a driving cell, margins or derates. The register-file macro
-has a typical view only, so every timing view that rests on it is an
-estimate. The kit has one set of extraction rules, so the three SPEF files
-of a level hold the same extraction. The mode constraints are the files
+The Liberty views and abstracts of the partitions are the ones that ``make
+vrf_slice-views`` and ``make vrf_mask-views`` wrote, and are copied. Those
+of the top are written by ``make handoff`` with the view script of the
+flow, with the partitions represented by their views. Each timing model
+comes from a session with one corner loaded and from the clocks and case
+analysis of the functional mode alone, without a driving cell, margins or
+derates. The register-file macro has a typical view only, which makes each
+timing view that rests on it an estimate. Because the kit has one set of
+extraction rules, the three SPEF files of a level hold the same
+extraction. The mode constraints are the files
 that ``signoff/<level>.toml`` names, read on the routed layout as sign-off
 reads them and written out whole by ``write_sdc`` at SS. Their port delays
 name the register nearest the mean clock arrival as ``-reference_pin``, and
@@ -132,23 +132,21 @@ the route-5 databases, and none of it is committed.
 Partition port budgets
 ----------------------
 
-Every port of a partition meets a register in the top or in the other
-partition within one cycle. The partition's own constraints give the part
+Each port of a partition meets a register in the top or in the other
+partition within one cycle. The constraints of the partition give the part
 of the cycle that is spent outside it, as an input or output delay against
 the mean clock arrival at its registers, and the partition was closed
 against those budgets alone. The top holds a budget when flat timing of
 both levels, with each level's netlist and extracted parasitics, meets
 setup and hold through the port.
 
-The tables give each port group of the partition's port constraints, and
-the scan ports, with its budget in each mode and the worst slack that flat
-timing gave through it at SS and FF, over every instance of the partition
-and both modes. A budget is the maximum input or output delay in ps, and
-every minimum delay is 0. In ``shift`` both clocks run at 10 ns. A slack of
-"none" marks a port that no timed path crosses (the top ties ``slice_id``
-to constants). The figures come from the flat timing of the route-5
-databases, the current main build, and will be replaced by those of the
-final run.
+The tables give each port group of the port constraints of the partition,
+and the scan ports, with its budget in each mode and the worst slack that
+flat timing gave through it at SS and FF, over all instances of the
+partition and both modes. A budget is the maximum input or output delay in
+ps, and all minimum delays are 0. In ``shift`` both clocks run at 10 ns. A
+slack of "none" marks a port that no timed path crosses (the top ties
+``slice_id`` to constants).
 
 .. port budget table, rewritten by make port-budget-table RUN=<run>
 
@@ -210,13 +208,13 @@ Port group         Dir  Clock (func period)          Func (ps)  Shift (ps)  Setu
 
 .. end of port budget table
 
-In these figures every group holds its budget at FF, and every group but
-one at SS. The slices' permute operands (``perm_data``) reach the
-crossbar's input registers up to 3.5 ps early at SS in both modes, and the
-permute indices (``perm_idx``) clear by only 0.4 ps. This is the flat
-timing miss that stands in ``signoff/pending``, and the run record "Closure
-of the top" gives its cause. Each partition signed off against its budgets
-alone, so the repair belongs to the top's side of those paths. The tightest
+In these figures all groups hold their budgets at FF, and all but one at
+SS. The permute operands of the slices (``perm_data``) reach the crossbar
+input registers up to 3.5 ps early at SS in both modes, and the permute
+indices (``perm_idx``) clear by only 0.4 ps. This is the flat timing miss
+that stands in ``signoff/pending``, and the run record "Closure of the top"
+gives its cause. Each partition signed off against its budgets alone, and
+the repair therefore belongs to the top side of those paths. The tightest
 setup is on the read rows of ``u_slice3`` (``rd_row``, +11.0 ps), which the
 arbiter drives across the channel.
 

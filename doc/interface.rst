@@ -5,9 +5,7 @@ Huaihe-VRF takes one renamed vector micro-op per cycle from the scheduler,
 reads up to three 512-bit registers, executes one integer, permute, compare or
 mask operation, and reports completion on the west edge. It also carries the
 core's load-return bus from the south edge to the north edge and writes vector
-loads into the register file. This document gives what is seen at the ports
-and registers, with the cycle of every result, so that a testbench can be
-written from it alone.
+loads into the register file.
 
 Cycles are counted at the rising edge of ``clk``. Cycle *n* is the period that
 ends with edge *n*. A transfer on a valid/ready link happens in cycle *n* when
@@ -41,11 +39,11 @@ Port               Dir    Width  Description
 ``ldo_data``       out    512    load-return data out (north edge)
 ``ldo_side``       out    64     load-return sideband out
 ``scan_en``        in     1      scan shift enable, 0 in functional mode
-``scan_in``        in     46     scan chain inputs
-``scan_out``       out    46     scan chain outputs
+``scan_in``        in     47     scan chain inputs
+``scan_out``       out    47     scan chain outputs
 =================  =====  =====  ==========================================
 
-Every output is driven by a register, except ``scan_out`` in shift mode.
+Each output is driven by a register, except ``scan_out`` in shift mode.
 ``scl_valid``, ``scl_data``, ``cmp_valid``, ``cmp_rob`` and ``cmp_retry`` are
 registers of the completion stage. ``scl_data`` holds its last value while
 ``scl_valid`` is low, and is zero after a core reset until the first scalar
@@ -72,7 +70,7 @@ sdst        [71:65]   scalar destination tag, returned on ``scl_data[70:64]``
 ==========  ========  =======================================================
 
 A vector register is 512 bits, elements numbered from bit 0. Element *i* of
-width *w* occupies bits ``[w*i+w-1 : w*i]``, so a register holds 512/*w*
+width *w* occupies bits ``[w*i+w-1 : w*i]``, and a register holds 512/*w*
 elements. A mask register is 64 bits. Mask bit *i* belongs to element *i*.
 There are 40 mask registers (tags 0 to 39). A mask tag of 40 or more reads as
 zero and a write to it is dropped. ``scl_data[71]`` is always 0.
@@ -123,27 +121,28 @@ Code    Name        Result                                    Reads
                     m[msrc], or all ones if none
 ======  ==========  ========================================  ===============
 
-Every other opcode behaves as NOP. A compare sets mask bit *i* for element *i*
+Other opcodes behave as NOP. A compare sets mask bit *i* for element *i*
 and clears the mask bits from 512/*w* to 63. MPOP and MFF look only at mask
 bits 0 to 512/*w* - 1. Mask logic works on all 64 bits and ignores ``ew``.
 
 ``masked`` applies only to operations with a vector result. When it is set,
 byte *b* of ``vd`` (0 to 63) is written only if mask bit *b*/(*w*/8) of
-``m[msrc]`` is set; the other bytes keep their old value. So a predicated op
-must name the register that holds the bytes to be kept as ``vd``.
+``m[msrc]`` is set. The other bytes keep their old value, and a predicated
+op must therefore name the register that holds the bytes to be kept as
+``vd``.
 
-**Permute.** With ``ew`` of 8, 16 or 32, the permute moves 32-bit elements:
-element *j* of the result (0 to 15) is element ``vs1[32*j+3 : 32*j]`` of
-vs2. With ``ew`` of 64 it moves 64-bit elements: element *j* (0 to 7) is
-element ``vs1[64*j+2 : 64*j]`` of vs2. The other index bits are ignored.
+**Permute.** With ``ew`` of 8, 16 or 32, the permute moves 32-bit elements.
+Element *j* of the result (0 to 15) is element ``vs1[32*j+3 : 32*j]`` of
+vs2. With ``ew`` of 64 it moves 64-bit elements, and element *j* (0 to 7)
+is element ``vs1[64*j+2 : 64*j]`` of vs2. The other index bits are ignored.
 ``masked`` and the byte enables apply by ``ew`` as for any vector result.
 
 Issue and completion
 --------------------
 
 An op whose transfer is in cycle *c* and that meets no stall completes in
-cycle *c+9*: ``cmp_valid`` is high with ``cmp_rob`` set to its ROB id and
-``cmp_retry`` clear. A scalar op (MPOP, MFF) shows its result on
+cycle *c+9*. In that cycle ``cmp_valid`` is high, with ``cmp_rob`` set to
+its ROB id and ``cmp_retry`` clear. A scalar op (MPOP, MFF) shows its result on
 ``scl_valid``/``scl_data`` in the same cycle as its completion. Ops complete in
 the order they were accepted, one per cycle at most. A stall (see below) holds
 an op in the decode stage and delays its completion and all later ones by the
@@ -167,36 +166,38 @@ c+9    WB      register write (at edge c+9), completion, scalar result
 =====  ======  =========================================================
 
 ``iss_ready`` is a register. While it is high the cluster can take one op in
-every cycle. The cluster accepts at least 64 consecutive ops without dropping
-``iss_ready`` when every op reads its registers from distinct banks, no vector
+each cycle. The cluster accepts at least 64 consecutive ops without dropping
+``iss_ready`` when each op reads its registers from distinct banks, no vector
 load meets its write slot, no mask or permute dependency is closer than
 stated below, and no op is killed.
 
-**Read after write.** Every read returns, byte by byte, the value written by
+**Read after write.** Each read returns, byte by byte, the value written by
 the youngest older op that wrote that byte, whatever the distance between
 them. There is no stall for a dependency on an ALU, shift, move or splat
-result, with one exception: a read whose macro latch would fall at the edge of
-a predicated write of the same register (seven cycles after an unstalled
+result, with one exception. A read whose macro latch would fall at the edge
+of a predicated write of the same register (seven cycles after an unstalled
 predicated producer) waits one cycle in DA, because the disabled bytes must
 come from the SRAM and the macro does not define a row that is read and
-written at the same edge. A read of a permute's result waits until the permute is three cycles
-past EX: a consumer accepted four or more cycles after an unstalled permute
+written at the same edge.
+
+A read of the result of a permute waits until the permute is three cycles
+past EX. A consumer accepted four or more cycles after an unstalled permute
 does not stall, and a nearer one stalls until then.
 
 **Register banks.** Vector register *p* lives in bank ``p[1:0]``. Each bank
 has one read port. The sources of an op that are distinct registers in one
 bank are read in consecutive cycles, and the op spends one more cycle in DA
 for each extra read in its busiest bank (a register named twice is read once).
-So VADD with vs1 = 4 and vs2 = 8 spends two cycles in DA, and VSEL with three
+For example, VADD with vs1 = 4 and vs2 = 8 spends two cycles in DA, and VSEL with three
 distinct sources in one bank spends three. Schedulers should spread tags over
 the banks.
 
 **Masks.** A masked op, MPOP, MFF or mask logic op reads its masks in its RA
 stage. A compare or mask logic op writes its mask in its MW stage. A mask read
-in the same cycle as the write of that mask gets the new value. So an op
+in the same cycle as the write of that mask gets the new value. An op
 accepted four or more cycles after an unstalled compare or mask logic op
-sees its mask without a stall. One accepted one to three cycles after it waits
-in DA until its RA falls in or after the writer's MW.
+therefore sees its mask without a stall. One accepted one to three cycles
+after it waits in DA until its RA falls in or after the MW of the writer.
 
 Vector loads
 ------------
@@ -214,15 +215,15 @@ Bits       Meaning
 
 A word on ``ldi_*`` in cycle *e* is on ``ldo_*`` in cycle *e+3*, with or
 without reset. ``ldo_side[0]`` always equals ``ldi_side[0]`` of cycle *e*.
-The stations' clock gates follow the valid bit, so the other bits of
-``ldo_data`` and ``ldo_side`` equal those of the most recent valid word, and
-hold while no valid word arrives.
+The clock gates of the stations follow the valid bit. The other bits of
+``ldo_data`` and ``ldo_side`` therefore equal those of the most recent valid
+word, and hold while no valid word arrives.
 
 A valid word with the vector-load bit set in cycle *e* is written, all 64
 bytes, to its destination register at edge *e+12*. An op accepted in cycle
 *e+11* or later reads the loaded value. An op accepted earlier that reads the
 register, or any op that writes it between cycle *e* and edge *e+12*, gives
-an undefined result. A load always gets its write slot. An op whose own write
+an undefined result. A load always gets its write slot. An op whose write
 would fall at the same edge in the same bank waits in DA, before its first
 read, until its slot is free. Words are taken from the cycle in which
 ``iss_ready`` first rises after a core reset. Words that arrive during reset
@@ -231,54 +232,54 @@ or initialization pass on the bus and are not written.
 Parity, kill and retry
 ----------------------
 
-Each stored byte carries an odd parity bit. Parity is checked on every byte
-that an op takes from the SRAM, never on bypassed bytes. A parity error in any
+Each stored byte carries an odd parity bit. Parity is checked on each byte
+that an op takes from the SRAM, and not on bypassed bytes. A parity error in any
 byte of any source kills the op. A killed op writes no vector register, no
 mask register and no scalar result, and completes with ``cmp_retry`` set.
 
-Once op *A* is killed, every op accepted after *A* is also killed and
+Once op *A* is killed, each op accepted after *A* is also killed and
 completes with ``cmp_retry`` set, and ``iss_ready`` is low from cycle *c+6*
-(with *c* the transfer cycle of an unstalled *A*) until every accepted op has
-completed. None of these ops changes any register. So the register file and
-masks hold the state from before *A*, and the core issues *A* and the ops
-after it again in order. A stored error fails again on every retry. The core
+(with *c* the transfer cycle of an unstalled *A*) until all accepted ops
+have completed. None of these ops changes any register. The register file
+and masks therefore hold the state from before *A*, and the core issues *A*
+and the ops after it again in order. A stored error fails again on each
+retry. The core
 treats a second retry of one ROB entry as an uncorrectable error.
 
-After a core reset the cluster writes zero with good parity to every vector
-register. Mask registers reset to zero.
+After a core reset the cluster writes zero with good parity to all vector
+registers. Mask registers reset to zero.
 
 Resets
 ------
 
 Both resets are active low and may be asserted at any time. At power-up
 both must be asserted together, with both clocks running, for at least eight
-``ring_clk`` cycles. Each is
-synchronized to its own clock in the cluster and reaches every register of its
-domain four edges after the pin is sampled. No port accepts a transfer while
+``ring_clk`` cycles. Each is synchronized to its clock in the cluster and
+reaches all registers of its domain four edges after the pin is sampled. No port accepts a transfer while
 the logic behind it is in reset.
 
 **Core reset.** Let ``rst_n`` be sampled low first at edge *j*. Ops that have
 not completed by cycle *j+4* are dropped without completion.
 ``iss_ready`` is low from cycle *j+4*, and ``cmp_valid`` and ``scl_valid``
 from cycle *j+5*, until new ops complete.
-Let ``rst_n`` be sampled high first at edge *k*. The register file is
-then initialized, and ``iss_ready`` is first high in cycle *k+41*, so the
-first op can be accepted in cycle *k+41*. This holds when ``ring_clk`` runs
-and ``ring_rst_n`` has been high for at least eight ring cycles; otherwise
-``iss_ready`` rises at the first edge at which every control copy has been
-loaded, so with ``ring_clk`` stopped ``iss_ready`` stays low until the
-clock runs again. A core reset leaves the ring's registers as they are, and the cluster
-reloads its copies of them before ``iss_ready`` rises. The load-return bus
+
+Let ``rst_n`` be sampled high first at edge *k*. The register file is then
+initialized, and ``iss_ready`` is first high in cycle *k+41*, when the first
+op can be accepted. This holds when ``ring_clk`` runs and ``ring_rst_n`` has
+been high for at least eight ring cycles. Otherwise ``iss_ready`` rises at
+the first edge at which all control copies have been loaded, and with
+``ring_clk`` stopped it stays low until the clock runs again. A core reset
+leaves the ring registers as they are, and the cluster reloads its copies
+of them before ``iss_ready`` rises. The load-return bus
 passes words through the whole reset.
 
 **Ring reset.** Let ``ring_rst_n`` be sampled high first at ``ring_clk`` edge
 *k*. Control registers are reset to zero. A packet whose first nibble is on
-``ring_in`` in ring cycle *k+4* or later is served by every node. An earlier
+``ring_in`` in ring cycle *k+4* or later is served by all nodes. An earlier
 packet passes to ``ring_out`` seven ring cycles later unchanged, because each
 node leaves reset in the cycle that the first nibble sent in cycle *k+4*
-reaches it. Traffic on the core side goes
-on during a ring reset. The core's copies take the reset values within eight
-ring cycles after *k+4*.
+reaches it. Traffic on the core side goes on during a ring reset. The core
+copies take the reset values within eight ring cycles after *k+4*.
 
 Configuration ring
 ------------------
@@ -314,7 +315,7 @@ packet may start in the cycle after nibble 7.
 Each node has a 16-bit control register on the ring side and a copy of it on
 the core side, and a 16-bit status register counted on the core side with a
 copy on the ring side. A copy follows its register within eight ring cycles.
-Bit 15 of every control register toggles on each ring write to it and cannot
+Bit 15 of each control register toggles on each ring write to it and cannot
 be written. Bits that a node does not define read as 0.
 
 ======  ==============================  ======================================
@@ -330,7 +331,7 @@ slice   read path, 2 stored, 3 off;     error, saturating
         [5:2] byte *b*; [12:6] tag *t*
 ======  ==============================  ======================================
 
-Slice *s* covers bytes 16\ *s* to 16\ *s*\ +15 of every register, so byte
+Slice *s* covers bytes 16\ *s* to 16\ *s*\ +15 of each register, so byte
 *b* of slice *s* is register byte 16\ *s*\ +\ *b*.
 
 **Error injection.** A ring write that sets the injection field arms one
@@ -338,13 +339,13 @@ injection in that slice. Read path: the next SRAM read of register *t* in that
 slice returns byte *b* with its parity bit inverted, so the op that takes that
 byte from the SRAM is killed, and its retry passes. Stored: the next write of
 register *t* that enables byte *b* stores that byte with its parity bit
-inverted, so every later op that reads the byte from the SRAM is killed, until
-another write of the byte. An injection fires once. Another ring write to the
+inverted, and each later op that reads the byte from the SRAM is killed,
+until another write of the byte. An injection fires once. Another ring write to the
 control register arms it again. After a core reset an injection that was
 armed before the reset is not armed. Whether a ring write that reaches the
 slice while the core is in reset, or before ``iss_ready`` first rises after
-it, arms an injection is not defined, so software arms injections only while
-the cluster runs.
+it, arms an injection is not defined. Software therefore arms injections
+only while the cluster runs.
 
 Requests that meet
 ------------------
@@ -360,13 +361,13 @@ at the same edge                   latched by the macro at the edge of an
 Load and op on one bank's write    The load writes. The op waits in DA before
 slot                               its first read until its slot is free.
 Two or three sources in one bank   Read in consecutive cycles, one cycle each.
-Op and a later op that reads its   Every op accepted after a killed op is
-result, when the first is killed   killed too, so none uses its result.
+Op and a later op that reads its   Each op accepted after a killed op is
+result, when the first is killed   killed too, and none uses its result.
 Masked op and a compare delayed    The masked op waits in DA until its mask
 by a stall                         read falls in or after the compare's
                                    mask write.
 Ring write to a control register   The core copy takes the old value or the
-while the core copy is loading     new one, never a mixture, and holds the
+while the core copy is loading     new one, not a mixture, and holds the
                                    new one within eight ring cycles.
 Two writes of one register in      The younger write's bytes win, byte by
 flight (a masked op over an        byte, for both the bypass and the SRAM.

@@ -7,8 +7,7 @@ vector physical registers of 512 bits in 64 two-port SRAM macros, executes one
 core's load-return bus from the load-store unit to the floating-point cluster.
 It is built in ASAP7 at 900 MHz as a top level with two hardened partitions,
 the lane slice (four copies) and the mask partition. What is seen at the ports
-is specified in the interface document; this document gives the structure
-behind it, the floorplan and the clocking.
+is specified in the interface document.
 
 Two reliability measures follow the SPARC64 VIIIfx presentation (Fujitsu,
 2010), section 4, "High-reliability technology": registers carry parity and an
@@ -52,12 +51,12 @@ Levels
 
 The instances are ``u_slice0`` to ``u_slice3`` and ``u_mask``. The mask
 register count is the parameter ``MASK_REGS`` of ``vrf_mask`` (24 to 40,
-planned 32). The first synthesis gave far fewer cells than the 18,000 first planned at
-every count in the range, so ``MASK_REGS`` is 40, the count nearest that
-plan, and the planned size is corrected to 10,000. The top's own logic came
-to 21,157 cells at its first synthesis, 13,310 of them in the crossbar, so
-its planned size is corrected from 13,000 to 21,000. Mask
-tags stay 6 bits wide.
+planned 32). It is 40, because the mask partition synthesizes to far fewer
+cells than the 18,000 first planned at any count in the range, and 40 comes
+nearest that plan. The planned size of the mask partition is 10,000 cells.
+The top logic synthesizes to 21,157 cells, 13,310 of them in the crossbar,
+and its planned size is 21,000 (13,000 before). Mask tags stay 6 bits
+wide.
 
 Clocks and modes
 ----------------
@@ -71,40 +70,42 @@ Clock         Port          Period     Domain
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
 and ``scan_en`` is 1. Setup uncertainty is 30 ps and hold uncertainty 8 ps on
-every clock in every mode, with 5% OCV. Setup is closed at SS (0.63 V, 100 C)
+both clocks in both modes, with 5% OCV. Setup is closed at SS (0.63 V, 100 C)
 and hold at SS and FF. Flops and clock buffers are LVT. SLVT is used only
 where repair needs it and stays at or below 28% of cells at every level.
 
-**The top's clock tree.** ``clk`` enters at the middle of the west edge and
-runs on a trunk of BUFx12 buffers, one every 80 um, round the mask
-partition's nearer corner and along the channel to a hub where the channel
-crosses the spine. From the hub shared branches run west, to the spine's
-north and south, and to the east slices, and the mask partition has a
-branch of its own. Each register group (the strip's four quarters around
+**Clock tree of the top.** ``clk`` enters at the middle of the west edge and
+runs on a trunk of BUFx12 buffers, one every 80 um, round the nearer corner
+of the mask partition and along the channel to a hub where the channel
+crosses the spine. From the hub shared branches run west, to the north and
+south of the spine, and to the east slices, and the mask partition has a
+separate branch. Each register group (the four quarters of the strip around
 the mask partition, the command copies in the channel, each station, each
 slice pair) ends in a tap, and the tree builder makes only the leaf trees
 below the taps and below the clock gates. A clock gate whose registers lie
-on both sides of the channel (the middle station's and the crossbar's)
+on both sides of the channel (those of the middle station and the crossbar)
 drives a chain and a tap on each side. ``cts_pre.tcl`` and
-``clock_tree.tcl`` build this from the partitions' boxes and the registers'
-names; ``ring_clk`` keeps the builder's tree.
+``clock_tree.tcl`` build this from the partition boxes and the register
+names. ``ring_clk`` keeps the tree of the builder.
 
 The target insertion delay is set by the partition register farthest from
-the port, since a partition's internal delay cannot change at the top. With
-the M5 wire estimate at SS a buffered run costs about 0.73 ps/um. The mask
-partition's pin lies 237 um past the hub, at about 450 ps, and its view
-adds 230 ps; the east slices' pins, at about 400 ps, add 246 ps. Every other
-branch is padded with BUFx4 buffers just ahead of its tap to within 12 ps
-of the latest. Of the 55.5 ps allowed for port skew, about 25 ps are kept
-for routing (routed clock wires in the slice came out up to 45 ps from the
-estimate) and about 10 ps for the corners, since branches are balanced at
-SS only, so port registers stay within 25 ps of the mean at the tree. All
-branches share the trunk, about 300 ps; the unshared 400 ps cost about
+the port, because the internal delay of a partition cannot change at the
+top. With the M5 wire estimate at SS a buffered run costs about 0.73 ps/um.
+The clock pin of the mask partition lies 237 um past the hub, at about
+450 ps, and its view adds 230 ps. The pins of the east slices, at about
+400 ps, add 246 ps. The other branches are padded with BUFx4 buffers just
+ahead of their taps to within 12 ps of the latest.
+
+Of the 55.5 ps allowed for port skew, about 25 ps are kept for routing
+(routed clock wires in the slice came out up to 45 ps from the estimate)
+and about 10 ps for the corners, because branches are balanced at SS only.
+Port registers therefore stay within 25 ps of the mean at the tree. All
+branches share the trunk, about 300 ps, and the unshared 400 ps cost about
 40 ps between two groups with 5% OCV. An input port has no such credit,
-because the budget's reference register and the capturing register have
-separate clock paths, so each needs about 10% of the FF insertion plus its
-hold time and 8 ps of uncertainty, about 70 ps. Hold is repaired right
-after the tree, with the kit's delay cells freed for that step alone.
+because the reference register of the budget and the capturing register
+have separate clock paths. Each needs about 10% of the FF insertion plus
+its hold time and 8 ps of uncertainty, about 70 ps. Hold is repaired right
+after the tree, with the delay cells of the kit freed for that step alone.
 
 Pipeline
 --------
@@ -151,7 +152,7 @@ bytes 4\ *m* to 4\ *m*\ +3 of the slice's 16 bytes, with one odd parity bit
 each, which is 36 of the 46 columns. Column 4\ *k*\ +\ *j* holds bit *k* of
 byte *j* of the macro (bit 8 is the parity bit), so neighbouring columns
 always belong to different bytes and a two-cell upset flips one bit in each of
-two bytes. Columns 36 to 45 are never written (their mask bits are 0) and never
+two bytes. Columns 36 to 45 are not written (their mask bits are 0) and not
 read into logic.
 
 A bank that is not read keeps ``ren_in`` low, and its read-command register
@@ -162,32 +163,35 @@ holds its address. ``wen_in`` is high only when some byte is written.
 The kit's behavioural model of the macro ORs written data into the row and
 ignores ``wmask_in``. The project's own model writes only the masked columns,
 returns X for a read of a row written at the same edge, and returns X when
-``ren_in`` is low. Every simulation names it.
+``ren_in`` is low. Each simulation names it.
 
 Scheduler
 ---------
 
-The scheduler in the top's west strip takes every decision. The slices and the
-mask partition follow its commands, so the four slices can never disagree.
+The scheduler in the west strip of the top takes all decisions. The slices
+and the mask partition follow its commands, and the four slices cannot
+disagree.
 
 **Reads.** Each op needs *k* read cycles, the largest number of distinct
-source registers in any one bank (at least 1). In each of them every bank
-reads at most one register, in the order vs1, vs2, vs3. An op starts its reads
+source registers in any one bank (at least 1). In each of them a bank reads
+at most one register, in the order vs1, vs2, vs3. An op starts its reads
 only when all of these hold, and then leaves DA exactly *k* - 1 cycles later:
 
-- its write slot, the cycle *t* + *k* + 7 for a first read in cycle *t*, is
-  free in its destination bank, counting a load notice of the same cycle (ops
-  without a vector result need no slot);
-- its RA (*L+1*) falls in or after the MW of every older writer of a mask
-  that it reads, where a read in the writer's MW takes the forwarded value;
-- each read of a source written by a permute reaches RD no earlier than three
-  cycles past the permute's EX, so that the result is in S3 or later;
-- no read is latched at the edge of a predicated write of the same register,
-  since the disabled bytes come from a row that the macro is writing.
+- Its write slot, the cycle *t* + *k* + 7 for a first read in cycle *t*, is
+  free in its destination bank, counting a load notice of the same cycle.
+  Ops without a vector result need no slot.
+- Its RA (*L+1*) falls in or after the MW of each older writer of a mask
+  that it reads. A read in the MW of the writer takes the forwarded value.
+- Each read of a source written by a permute reaches RD no earlier than
+  three cycles past the EX of the permute, so that the result is in S3 or
+  later.
+- No read is latched at the edge of a predicated write of the same
+  register, because the disabled bytes come from a row that the macro is
+  writing.
 
-Since load notices reserve the slot ten cycles ahead and *k* is at most 3,
-no load can take the slot after the reads start, so the permute latency from
-first read to write is at most 8.
+Load notices reserve the slot ten cycles ahead and *k* is at most 3, and no
+load can take the slot after the reads start. The permute latency from
+first read to write is therefore at most 8.
 
 **Hit vectors.** For a read issued in cycle *t* (RD in *t+2*), ``hit[o]`` is
 set when the op at offset *o* of the write pipeline in cycle *t+2* writes the
@@ -196,11 +200,11 @@ hit is set and whose byte enable for that byte is set, else from the SRAM
 with its parity checked. Several writes of one register can be in flight when
 masked ops write in place.
 
-**Kill and flush.** The top ORs the slices' parity flags in KL. A killed op
-writes nothing and completes with ``cmp_retry``. The first kill also starts a
-flush: every op accepted after it is killed at its own KL, and ``iss_ready``
-stays low until every accepted op has completed. No poison state is kept,
-because no op after a killed one survives.
+**Kill and flush.** The top ORs the parity flags of the slices in KL. A
+killed op writes nothing and completes with ``cmp_retry``. The first kill
+also starts a flush. Each op accepted after it is killed at its KL, and
+``iss_ready`` stays low until all accepted ops have completed. No poison
+state is kept, because no op after a killed one survives.
 
 **Loads.** The entry station's sideband is registered by the scheduler as a
 notice in cycle *n* (*e+2* for a word on ``ldi_*`` in cycle *e*). The notice
@@ -209,24 +213,24 @@ station into a nine-entry FIFO in cycle *n*, and pop it into a load write
 register in cycle *n+9*, which writes at edge *n+10*. Notices are taken only
 while the cluster is out of reset and initialized.
 
-**Command copies.** Every slice holds every register, so each slice gets
-the same commands, and each its own registers so that no one driver spans
-the die. The copies are split by how early their inputs settle in DA. The
-read commands (``rd_en``, ``rd_row``) and the op's start (``opr_cap``,
+**Command copies.** Each slice holds all registers and gets the same
+commands, from separate registers so that no one driver spans the die.
+The copies are split by how early their inputs settle in DA. The read
+commands (``rd_en``, ``rd_row``) and the op's start (``opr_cap``,
 ``ex_use``, ``ex_valid``, ``ex_wr``) come out of the arbitration within
 45 ps of the DA edge at SS in the placed top. Their registers stay in the
 west column, four copies of 32 bits, and cross the channel in RA against
-the slices' 550 ps input budget. So does ``kill``, whose input comes from
-the slices' parity flags through the west column. The other 59 bits
+the 550 ps input budget of the slices. So does ``kill``, whose input comes
+from the parity flags of the slices through the west column. The other 59 bits
 (``opr_hit``, ``opr_bank``, ``ex_imm``, ``ex_op``, ``ex_vd``, ``ex_ew``,
 ``ld_take``, ``ld_wr``, ``ld_vd``) settle 250 ps or more before the edge.
-One copy of their inputs crosses the channel in DA, and each slice's
-registers sit in the channel's rows beside its pins, one group for the two
-slices west of the spine and one for the two east of it. The channel's
-mouth then carries 191 command wires where the first routed top had 368
-(the run record "Routing of the top" found the mouth full).
+One copy of their inputs crosses the channel in DA, and the registers of
+each slice sit in the channel rows beside its pins, one group for the two
+slices west of the spine and one for the two east of it. The channel mouth
+then carries 191 command wires. The first routed top had 368 there, and the
+run record "Routing of the top" found the mouth full.
 
-**Completion.** Every op completes in cycle *L+8*. ``cmp_retry`` is its kill.
+**Completion.** Each op completes in cycle *L+8*. ``cmp_retry`` is its kill.
 Scalar ops show their value on ``scl_data`` in the same cycle.
 
 Mask partition
@@ -256,44 +260,44 @@ Load-return bus
 
 Three stations (entry at the south end of the spine, middle, exit at the
 north end) register the 576-bit word at edges *e*, *e+1* and *e+2*. The
-middle station's lanes sit beside the load taps they feed, those of the
-northern slices near the exit station and those of the southern slices
-near the entry station. The stations have no reset. Their data flops are clock-gated by the
-valid bit of the word they take. The slices tap the middle station.
+lanes of the middle station sit beside the load taps they feed, those of
+the northern slices near the exit station and those of the southern slices
+near the entry station. The stations have no reset. Their data flops are
+clock-gated by the valid bit of the word they take. The slices tap the
+middle station.
 
 Resets
 ------
 
 ``rst_n`` and ``ring_rst_n`` are each synchronized in the top by two flops
-and reach every partition through a registered tree of equal depth (one
-register in the top, one at the partition's input), so every level leaves
-the core reset at the same edge. The ring reset is asserted at every node at
+and reach each partition through a registered tree of equal depth (one
+register in the top, one at the partition input), so all levels leave the
+core reset at the same edge. The ring reset is asserted at all nodes at
 once, but its release is delayed by one ring cycle for each node along the
-ring, so that each node leaves reset with the first nibble that node 0 saw
-after its own release, and a packet is served by all nodes or by none.
-Flops use synchronous reset. Stations and ring stage
-registers have no reset. The ring-to-core handshakes have their own resets,
-``hs_rst_n`` and ``ring_hs_rst_n``, asserted only while both resets are
-asserted, so that a reset of one domain alone never disturbs a transfer in
-flight.
+ring. Each node then leaves reset with the first nibble that node 0 saw
+after its release, and a packet is served by all nodes or by none. Flops
+use synchronous reset. Stations and ring stage registers have no reset. The
+ring-to-core handshakes have separate resets, ``hs_rst_n`` and
+``ring_hs_rst_n``, asserted only while both resets are asserted, so that a
+reset of one domain alone does not disturb a transfer in flight.
 
-``iss_ready`` is cleared one edge ahead of the rest of the logic, so no op is
-taken while the logic behind it is in reset. After a core reset each slice
-writes zero with good parity to all 32 rows of its 16 macros, and the
+``iss_ready`` is cleared one edge ahead of the rest of the logic, to avoid
+taking an op while the logic behind it is in reset. After a core reset each
+slice writes zero with good parity to all 32 rows of its 16 macros, and the
 scheduler raises ``iss_ready`` 37 edges after the logic leaves reset, once
-every node's control copy is loaded.
+the control copies of all nodes are loaded.
 
 Configuration ring and crossings
 --------------------------------
 
 Each node has a 4-bit stage register, a packet decoder, a 16-bit control
 register on ``ring_clk`` and the core-side copies. A word crosses between
-``ring_clk`` and ``clk`` in ``vrf_cdc_word``: the source holds the word in a
-register and toggles a request, the destination synchronizes the request with
-two flops, captures the word and returns the toggle as an acknowledge through
-two flops. The source starts a new transfer as soon as the acknowledge
-returns, so the copies follow their registers continuously, and each copy is
-loaded again after either reset without any history.
+``ring_clk`` and ``clk`` in ``vrf_cdc_word``. The source holds the word in a
+register and toggles a request. The destination synchronizes the request
+with two flops, captures the word and returns the toggle as an acknowledge
+through two flops. The source starts a new transfer as soon as the
+acknowledge returns. The copies thus follow their registers continuously,
+and each copy is loaded again after either reset without any history.
 
 Clock gating and scan
 ---------------------
@@ -302,12 +306,12 @@ Operand, result, load-buffer, station, crossbar and mask-register flops are
 clocked through ``vrf_cg``, a wrapper around ``ICGx1_ASAP7_75t_L`` with ``SE``
 on ``scan_en``. Synchronizers sit in ``vrf_sync`` and macros in ``vrf_sram``.
 Scan is muxed-D, with chains split by partition and clock domain, each at most
-600 flops. No chain ends on a synchronizer's first stage. Scan ports are
-declared in the RTL of every level and stitched in the layout. The chain
-counts were fixed after the first synthesis: the top has seven chains on
-``clk`` and one on ``ring_clk``, each slice seven and one (2,809 and 80
-flops), and the mask partition six and one (3,029 and 55 flops, which five
-chains could not hold within 600), 47 in all.
+600 flops. No chain ends on the first stage of a synchronizer. Scan ports
+are declared in the RTL of each level and stitched in the layout. The top
+has seven chains on ``clk`` and one on ``ring_clk``, each slice seven and
+one (2,809 and 80 flops), and the mask partition six and one (3,029 and 55
+flops, which five chains could not hold within 600), 47 in all. These
+counts were fixed after the first synthesis.
 
 Floorplan
 ---------
@@ -329,14 +333,16 @@ centred on the mouth of the horizontal channel between the slice rows.
    +----+--------+-----------------+-------+-----------------+
                       south edge: ldi_* (entry station)
 
-The orientations turn every slice's inner corner to the die centre, where the
-crossbar sits. A slice has its permute, load-tap and parity pins on the edge
-facing the spine, and every other pin on the edge facing the channel. The mask partition has
-its byte-enable and compare pins on the middle third of its east edge, at the
-channel's mouth, and every other pin on its west edge, facing the strip.
+The orientations turn the inner corner of each slice to the die centre,
+where the crossbar sits. A slice has its permute, load-tap and parity pins
+on the edge facing the spine, and all other pins on the edge facing the
+channel. The mask partition has its byte-enable and compare pins on the
+middle third of its east edge, at the channel mouth, and all other pins on
+its west edge, facing the strip.
 
-**Sizes.** Each partition's core is sized from its synthesized cell area at
-52% utilization, with a 2.16 um margin to the die edge on every side. Each
+**Sizes.** The core of each partition is sized from its synthesized cell
+area at 52% utilization, with a 2.16 um margin to the die edge on each
+side. Each
 side is rounded to the row and track grid, either way, whichever pair lands
 nearest 52%. The first synthesis (the run record "First synthesis of the
 partitions") gave:
@@ -351,53 +357,53 @@ Level           Cell area       Core (um)      Die (um)
 ==============  ==============  =============  ========================
 
 In a slice the bank stack (four banks at a pitch of 17.28 um, which lies on
-rows and on M4 tracks) takes 80% of the core height; the strip along the
+rows and on M4 tracks) takes 80% of the core height. The strip along the
 channel edge holds the read-command buffers and the channel-side registers.
-The mask partition is twice as high as wide so that it spans the channel's
+The mask partition is twice as high as wide so that it spans the channel
 mouth.
 
 The top adds the west strip (12.4 um), a 10.8 um gap beside the mask
 partition, the 40 um spine and an 11.88 um channel between the slice rows.
 The die is 322.7 x 201.7 um, 1.600:1, with the slices 4.3 um from the north
-and south edges. Both channels are within the 12 um limit. The first top
-placement had a 5.4 um gap and a 10.8 um channel, and global routing then
-overflowed by about 1,000 edges at the channel's west mouth, where the mask
-partition's 128 byte-enable and compare wires leave a 28 um pin band and
-turn into the channel beside every west-to-east command. The wider gap
-gives those wires vertical tracks before the turn, and the channel gained
-four rows of tracks (the run record "Top placement").
+and south edges. Both channels are within the 12 um limit. At the west
+mouth of the channel the 128 byte-enable and compare wires of the mask
+partition leave a 28 um pin band and turn into the channel beside the
+west-to-east commands. The 10.8 um gap gives those wires vertical tracks
+before the turn. With a 5.4 um gap and a 10.8 um channel, global routing of
+the first top placement overflowed there by about 1,000 edges, and the
+channel gained four rows of tracks (the run record "Top placement").
 
-**Pins against edges.** The top's west edge (198 um) carries the issue,
-scalar, completion, ring, reset and most scan ports, with ``clk`` and
-``ring_clk`` at its middle, on the channel's line. Each scan port sits
-beside the end of the chain it serves: the 32 ports of the chains of
-``u_slice1`` and ``u_slice3`` at the channel's east end, on the east edge,
-and those of the top's chains that end among the stations and the crossbar
-on the north or south edge just west of the spine. The 576 bits of
-``ldi_*`` enter the south edge under the spine, 40 um wide, on M5 (48 nm
-pitch, 833 tracks) and M7 (64 nm pitch, 625 tracks), which uses 40% of
-those tracks, and no bus pin lies under an M7 strap; ``ldo_*`` leave the
-north edge the same way. A slice's 401 spine-side pins run along its whole
-spine edge (86 um) on M4, evenly one in four or five tracks, in the order
-of the heights of the cells they serve: the permute pins within 63 um of
-the channel and the load taps beyond 59 um.
+**Pins against edges.** The west edge of the top (198 um) carries the
+issue, scalar, completion, ring, reset and most scan ports, with ``clk`` and
+``ring_clk`` at its middle, on the channel line. Each scan port sits beside
+the end of the chain it serves. The 32 ports of the chains of ``u_slice1``
+and ``u_slice3`` are at the east end of the channel, on the east edge. Those
+of the top chains that end among the stations and the crossbar are on the
+north or south edge just west of the spine. The 576 bits of ``ldi_*`` enter
+the south edge under the spine, 40 um wide, on M5 (48 nm pitch, 833 tracks)
+and M7 (64 nm pitch, 625 tracks), which uses 40% of those tracks, and no
+bus pin lies under an M7 strap. ``ldo_*`` leave the north edge the same
+way. The 401 spine-side pins of a slice run along its whole spine edge
+(86 um) on M4, evenly one in four or five tracks, in the order of the
+heights of the cells they serve. The permute pins lie within 63 um of the
+channel and the load taps beyond 59 um.
 
 **Spine.** From each end inwards the spine holds a band of port buffers
-(4.32 um), the bus station, the middle station's lanes for the two slices
-on that side (beside their load taps) and two quarters of the crossbar,
-which reach the channel's edge beside the permute pins. Where the spine
-crosses the channel it has no rows and carries only wires: the crossbar's
-exchange between the north and south halves and the channel's traffic to
-the east slices. Each crossbar input crosses the channel's line once,
-through one buffer for the far half, and a control that serves every
-quarter has a buffer in each half. In the first routed top the quarters
-met at the die centre, and the gates that serve several quarters piled up
-at that corner, where the detailed router left 915 of its 1,282
-violations (the run record "Routing of the top").
+(4.32 um), the bus station, the lanes of the middle station for the two
+slices on that side (beside their load taps) and two quarters of the
+crossbar, which reach the channel edge beside the permute pins. Where the
+spine crosses the channel it has no rows and carries only wires (the
+crossbar exchange between the north and south halves, and the channel
+traffic to the east slices). Each crossbar input crosses the channel line
+once, through one buffer for the far half, and a control that serves all
+four quarters has a buffer in each half. The quarters do not meet at the
+die centre, because the gates that serve several quarters pile up at such a
+corner. In the first routed top the detailed router left 915 of its 1,282
+violations there (the run record "Routing of the top").
 
-The spine's vertical tracks across its 40 um, less those under the kept M7
-straps and their via stacks, against the demand where it crosses the
-channel, counted from the first routed top:
+The vertical tracks of the spine across its 40 um, less those under the
+kept M7 straps and their via stacks, are set against the demand where it
+crosses the channel, counted from the first routed top:
 
 =========  =======  ======  =====================  =========================
 Layer      Pitch    Tracks  Free of the grid       Routed at the channel's
@@ -410,7 +416,7 @@ M7         64 nm    625     567                    442
 
 The least that must cross that line is the bus (576) and one wire for each
 crossbar input (576), about 1,190 wires with the rest, half of the 2,349
-free tracks; the first top routed 1,688 there, since its crossbar inputs
+free tracks. The first top routed 1,688 there, because its crossbar inputs
 crossed the line 932 times and its shared gates added some 150 more.
 
 **Read path.** Of the 1111 ps cycle, 30 ps go to uncertainty, about 240 ps
@@ -500,97 +506,95 @@ launching registers load:
      - every ring cycle
      - the next node's stage register
 
-**As built.** The two tables below are read from the routed top by ``make
-bus-plan``, which runs ``scripts/bus_plan.tcl`` on the top's final database
-and names that database and the commit it ran at in the first line of its
-output. The figures here are from route-5 of the top, built from a clean
-checkout of commit 3c608ba, and the target writes them again from whatever
-final database the build holds. The script finds each bus by the pins at its
-partition ends or by the top's ports, and traces every bit through buffers
-and inverters to the register, partition pin or port at the other end. It
-fails when a pattern matches no pin, when a bus has another width than the
-one in the table above, when a bit of the load-return bus passes anything
-but buffers, inverters and registers, or when a net has no routed wire.
+**As built.** The two tables below are traced bit by bit by ``make
+bus-plan`` (``scripts/bus_plan.tcl``) from the final database of the routed
+top, here route-5, built from a clean checkout of commit 3c608ba. The first
+line of the generated tables names that database and the commit at which
+the script ran.
 
 The zones come from the placed partitions. The west column is everything
 west of the slices (the west strip, the mask partition and the gap beside
-it), the spine is split where it crosses the channel into north, centre and
-south, and the edge strips are the rowless strips between the slices and the
-die's north and south edges. Wire counts as over a partition when it lies
-more than 1 um inside its outline, so that pin access does not count. Wire
-per bit adds up the routed length of every net that a bit passes between its
-driver and its load, each net in full, so a net that also feeds another load
-counts with its branch. Repeaters are told apart by the flow's names.
-Planned repeaters are those of the repeater plan below (``repeater_*``),
-repair buffers come from the flow's slew, capacitance and wire-length repair
-(``wire*``, ``load_slew*``, ``fanout*``, ``rebuffer*``), hold cells are the
-kit's HB delay cells from hold repair, and port buffers are the ``input*``
-and ``output*`` buffers on the top's ports. The inverters that synthesis
-puts behind the scan flops, which have only a QN output, are not counted.
+it). The spine is split into north, centre and south where it crosses the
+channel, and the edge strips are the rowless strips between the slices and
+the north and south die edges. Wire counts as over a partition when it lies
+more than 1 um inside its outline, to leave out pin access. Wire per bit
+adds up the routed length of each net that a bit passes between its driver
+and its load, each net in full, including branches to other loads.
+Repeaters are told apart by their names in the flow:
+
+- planned repeaters of the repeater plan below (``repeater_*``),
+- repair buffers from slew, capacitance and wire-length repair (``wire*``,
+  ``load_slew*``, ``fanout*``, ``rebuffer*``),
+- hold cells, the HB delay cells of the kit from hold repair,
+- port buffers, the ``input*`` and ``output*`` buffers on the top ports.
+
+The inverters that synthesis puts behind the scan flops, which have only a
+QN output, are not counted.
 
 .. include:: bus_plan_built.rst
 
 **Load-return bus.** Each bit passes exactly the three stations between
-``ldi_*`` and ``ldo_*`` and no partition. The middle station's lanes for the
-northern slices sit in the north half of the spine and those for the
-southern slices in the south half, so a bit has one long hop, entry to
+``ldi_*`` and ``ldo_*`` and no partition. The lanes of the middle station
+for the northern slices sit in the north half of the spine and those for
+the southern slices in the south half. A bit thus has one long hop, entry to
 middle for the northern lanes and middle to exit for the southern ones, and
 one short hop, which carries hold cells. The long hops stay in the spine, on
 the vertical M3, M5 and M7. The repeater plan takes only links that leave a
 zone. The middle-to-exit nets of the southern lanes also feed a load tap on
-a slice, so most of them got planned repeaters, while the entry-to-middle
-runs of the northern lanes stay inside the spine and got their buffers from
+a slice, and most of them got planned repeaters. The entry-to-middle runs
+of the northern lanes stay inside the spine and got their buffers from
 repair. The hold cells between the input ports and the entry station give
 the inputs the hold time that their budget asks at the fast corner (the run
 record "Routing of the top").
 
 **Load taps and permute traffic.** Both stay in the spine and end on the
-slices' spine edges. The middle station's lanes and the crossbar's quarters
-sit beside the pins they serve, so these hops are short and need no planned
-repeaters. Their hold cells pad the short hops against the slices' port
-budgets.
+spine edges of the slices. The lanes of the middle station and the crossbar
+quarters sit beside the pins they serve. These hops are short and need no
+planned repeaters, and their hold cells pad them against the port budgets
+of the slices.
 
 **Commands.** The read commands, the op start and the kill leave the
-scheduler's registers in the west column, cross the mask partition or run
-along its north edge, and follow the channel to the slices' channel edges.
-Over the mask partition they use M6 and M7, which it leaves free, and in the
-strip along its north edge, which its abstract leaves open, the lower
-layers. These are the longest links of the top, up to the far slices' pins
-near the channel's east end. A few read-command bits were among the links
-that the repeater plan left to repair, and they got no buffer, only a large
-inverter behind their register, so each runs as one net, the longest of the
-row. The other op and load commands leave the copies in the channel, so
-their last hop is short and unbuffered. Their inputs leave the issue and
-scheduler logic in the west column in DA and reach the channel once for all
-four copies, which the Drivers column of the row "register inputs" shows, on
-the same route as the read commands. The mask commands stay in the west
-column, between the scheduler and the mask partition's west edge.
+scheduler registers in the west column, cross the mask partition or run
+along its north edge, and follow the channel to the channel edges of the
+slices. Over the mask partition they use M6 and M7, which it leaves free,
+and in the strip along its north edge, which its abstract leaves open, the
+lower layers. These are the longest links of the top, up to the pins of the
+far slices near the east end of the channel. A few read-command bits were
+among the links that the repeater plan left to repair. They got no buffer,
+only a large inverter behind their register, and each runs as one net, the
+longest of the row. The other op and load commands leave the copies in the
+channel, and their last hop is short and unbuffered. Their inputs leave the
+issue and scheduler logic in the west column in DA and reach the channel
+once for all four copies, which the Drivers column of the row "register
+inputs" shows, on the same route as the read commands. The mask commands
+stay in the west column, between the scheduler and the west edge of the mask
+partition.
 
 **Mask loop, scalar and ring.** Byte enables and compares leave and enter
-the mask partition's east edge at the channel's mouth and run along the
-channel to the slices' channel edges, with planned repeaters and no wire
-over any partition. The parity flags run from the slices' spine edges
-through the spine and the channel to the scheduler's logic in the west
-column. The scalar value runs from the mask partition's west edge to the
-completion logic in the west strip, and two of its nets jog on M7 just
-inside that edge. The ring's hops from one slice to the slice across the
-spine run unbuffered, because both ends lie in the channel's zone of the
-repeater plan, which is acceptable at the ring's 5 ns cycle.
+the east edge of the mask partition at the channel mouth and run along the
+channel to the channel edges of the slices, with planned repeaters and no
+wire over any partition. The parity flags run from the spine edges of the
+slices through the spine and the channel to the scheduler logic in the west
+column. The scalar value runs from the west edge of the mask partition to
+the completion logic in the west strip, and two of its nets jog on M7 just
+inside that edge. The ring hops from one slice to the slice across the
+spine run unbuffered, because both ends lie in the channel zone of the
+repeater plan. This is acceptable at the 5 ns ring cycle.
 
 **Feedthroughs.** There are none. No partition has a port that passes a
 signal through (the section on partition ports), the load-return bus passes
 no partition, and no bus has wire over a slice. The only bus wire inside a
-partition's outline is the command and scalar wire over the mask partition
-named above. Resets, the partitions' loaded flags, scan chains and clocks
-are not buses and are left out of the tables.
+partition outline is the command and scalar wire over the mask partition
+named above. Resets, the loaded flags of the partitions, scan chains and
+clocks are not buses and are left out of the tables.
 
 **Long links.** A top net between the west column, the channel and the
 spine that is longer than 60 um is routed in the plan over the tiles that
 hold rows, and gets a repeater every 50 um of that route, none at the
-channel's mouth or the spine's centre. At SS a stage of a BUFx4 and 50 um
-of M4 or M6 takes 50 to 60 ps with a slew near 35 ps, so the longest links,
-from the west column to the channel's east end (about 350 um), take about
-450 ps from the clock edge. Each class of link against its budget in the
+channel mouth or the spine centre. At SS a stage of a BUFx4 and 50 um of M4
+or M6 takes 50 to 60 ps with a slew near 35 ps. The longest links, from the
+west column to the east end of the channel (about 350 um), therefore take
+about 450 ps from the clock edge. Each class of link against its budget in the
 placed top (SS, ideal clocks, placement parasitics):
 
 ==========================  ============  =========  =====================
@@ -623,17 +627,17 @@ The static IR-drop limit of 3% per rail is shared out as 0.5% inside a
 partition and 2.5% in the top, with 1.0 mW per SRAM macro, since the drops of
 the levels add.
 
-The top's grid is sized from the partitions' currents. In the first top
-sign-off run (427 mW at TT) each slice drew 103.6 mW, 148 mA at 0.7 V, the
-mask partition 2.0 mW and the top's own cells 10.8 mW. The drop analysis
-draws a partition's current at the centres of its supply pins, so a
-slice's 148 mA leave the top's grid on a line through the slice's middle,
-9.25 mA on each of its 16 M6 pins. The top's 17.5 mV lie between a bump and
-that line, in three steps.
+The grid of the top is sized from the partition currents of the first top
+sign-off run (427 mW at TT). Each slice drew 103.6 mW, 148 mA at 0.7 V, the
+mask partition 2.0 mW and the top cells 10.8 mW. The drop analysis draws
+the current of a partition at the centres of its supply pins. The 148 mA of
+a slice therefore leave the top grid on a line through the middle of the
+slice, 9.25 mA on each of its 16 M6 pins. The 17.5 mV of the top lie
+between a bump and that line, in three steps.
 
-*Into the pins.* A slice pin is a 0.288 um M6 strap of 1.32 ohm/um, so each
-micrometre between the top's via and the pin's centre costs 12 mV; the
-first grid's nearest strap stood 1.9 um off and lost 11.6 mV there. Over
+*Into the pins.* A slice pin is a 0.288 um M6 strap of 1.32 ohm/um, and
+each micrometre between the top via and the pin centre costs 12 mV. The
+nearest strap of the first grid stood 1.9 um off and lost 11.6 mV there. Over
 the slices M7 therefore runs dense, 0.544 um straps at the minimum spacing
 of 0.072 um, a pair every 1.232 um, with one strap of each net 0.308 um
 from the slice's centre line in every orientation. Each crossing is a V6
@@ -645,9 +649,9 @@ pads lie 14 to 26 um from a slice's centre line, an effective length *L*
 of about 9.7 um with both sides in parallel, over the slice's height *H*
 of 90.7 um. With M8 at 0.40 ohm per square and a share *d* of its width
 given to one net, the drop is about *I* x rho x *L* / (*d* x *H*) = 6.3 mV /
-*d*. The deck allows M8 and M9 straps of at most 2.0 um, so VDD gets 2.0 um
-of every 5.0 um (*d* = 0.4, 16 mV estimated) and VSS 0.5 um, since the
-ground bumps' columns lie within 6 um of the slices' centre lines.
+*d*. The deck allows M8 and M9 straps of at most 2.0 um. VDD gets 2.0 um of
+every 5.0 um (*d* = 0.4, 16 mV estimated) and VSS 0.5 um, because the
+columns of the ground bumps lie within 6 um of the slice centre lines.
 
 *Along the line, on M9 and M7.* M9 repeats the M8 straps, so a 16 um pad
 covers three VDD or four VSS straps, and the vias between M7, M8 and M9
@@ -702,14 +706,14 @@ Partition       Inputs, setup SS     Inputs, hold FF      Outputs, setup SS    O
 ``u_mask``      +191.5 ps            +27.5 ps             +411.4 ps            +62.3 ps
 ==============  ===================  ===================  ===================  ===================
 
-With the planned repeaters and the routed ECO the east slices' inputs meet
-their budget (route-3 missed by 16.5 and 11.8 ps; the first routed top by
-87 and 269 ps), and every input holds at FF. The slices' permute outputs
-reach the crossbar's input registers up to 3.5 ps early at SS, where the
-flat netlist sees the slice's own clock tree and derates rather than its
-view's latency; the ECO pads those hops against a 5% earlier view, which
-left six endpoints short. The budgets were left as they are, and the
-partitions' constraints were not changed.
+The inputs of the east slices meet their budget with the planned repeaters
+and the routed ECO. Route-3 missed it by 16.5 and 11.8 ps, and the first
+routed top by 87 and 269 ps. All inputs hold at FF. The permute outputs of
+the slices reach the crossbar input registers up to 3.5 ps early at SS,
+where the flat netlist sees the clock tree and derates of the slice rather
+than the latency of its view. The ECO of route-5 padded those hops against
+a view 5% earlier, which left six endpoints short. The budgets were left as
+they are, and the partition constraints were not changed.
 
 Common to both partitions:
 

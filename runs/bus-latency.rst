@@ -1,22 +1,24 @@
 Bus latencies at the ports
 ==========================
 
-The cluster has three fixed latencies (the load-return bus in exactly three
-cycles, a masked op five cycles behind its compare without a stall, a
-permute in at most eight cycles from read to write), and every bus between
-the partitions has the cycle that the plan gives it in "Partition ports".
-The testbench reaches nothing inside the design, so each of these cycles
-has to show at the cluster's ports. A bus inside the cluster shows only
-through results: whether an op placed at the bus's own cycle, with other
-traffic on the bus just before and after it, still gets the right value
-without a stall. We added a twelfth bench run, ``latency``, that places ops
-at those cycles, and figures that report the distances it reached.
+The cluster has three fixed latencies. The load-return bus takes exactly
+three cycles, a masked op runs five cycles behind its compare without a
+stall, and a permute takes at most eight cycles from read to write. Each bus
+between the partitions has the cycle that the plan gives it in "Partition
+ports". The testbench reaches nothing inside the design, and each of these
+cycles has to show at the ports of the cluster.
+
+A bus inside the cluster shows only through results. An op placed at the
+cycle of the bus, with other traffic on the bus just before and after it,
+must still get the right value without a stall. We added a twelfth bench
+run, ``latency``, that places ops at those cycles, and figures that report
+the distances it reached.
 
 The run's program, ``tests/cases/latency.hex`` and ``latency_words.hex``,
 is written by ``tb/latency_cases.py`` with the run builder and reference
 model of ``model/gen_cases.py`` (``python3 tb/latency_cases.py``). As in the
-other runs, every value is read back through a compare and a find-first
-whose scalar the model predicts, and every op marked strict must be taken
+other runs, each value is read back through a compare and a find-first
+whose scalar the model predicts, and each op marked strict must be taken
 in its planned cycle.
 
 What the bench measures
@@ -104,39 +106,38 @@ A check is a bench error, so a run with a wrong cycle ends in BENCH FAIL.
      - ring status read
    * - scalar, ``scl_value``
      - *L+7*, ``scl_data`` in *L+8*
-     - MPOP and MFF in consecutive cycles, each with its own value in its
-       own completion cycle
+     - MPOP and MFF in consecutive cycles, each with its value in its
+       completion cycle
      - ``scalar_cycles`` = 9, scalar of every op
 
-``completion_cycles`` (9) is printed as well, from the transfer of every
+``completion_cycles`` (9) is printed as well, from the transfer of each
 unstalled op to its completion. Note that ``completion_cycles``,
-``scalar_cycles`` and ``permute_cycles`` are counted by the top's own
-completion pipeline, so they stay the same when a bus inside the cluster is
-late. Such a bus is found by the read-back and the scalars, which is why
-every figure above is taken only from ops that completed without a stall and
-without a retry in a run that passes.
+``scalar_cycles`` and ``permute_cycles`` are counted by the completion
+pipeline of the top, and they stay the same when a bus inside the cluster
+is late. Such a bus is found by the read-back and the scalars. For that
+reason each figure above is taken only from ops that completed without a
+stall and without a retry in a run that passes.
 
-The two limits of the specification need no check of their own on the
-design. The program takes a masked op exactly four and five cycles after its
-compare, and a reader exactly four cycles after a permute, as strict ops, and
-the bench requires each completion in the cycle that the stall rules of the
-interface give. A late mask read or permute result therefore fails either a
-completion or a read-back. A permute has at most two read cycles, so its
-read to write time is at most 7 whenever its completion is on time. The one
-new check guards the program instead: a run whose mask probes all lie past
-five cycles fails with "no masked op read its compare's mask within 5 cycles
+The two limits of the specification need no separate check on the design.
+The program takes a masked op four and five cycles after its compare, and a
+reader four cycles after a permute, as strict ops, and the bench requires
+each completion in the cycle that the stall rules of the interface give. A
+late mask read or permute result therefore fails either a completion or a
+read-back. A permute has at most two read cycles, and its read to write
+time is at most 7 whenever its completion is on time. The one new check
+guards the program instead. A run whose mask probes all lie past five
+cycles fails with "no masked op read its compare's mask within 5 cycles
 without a stall".
 
 Runs
 ----
 
-With the worktree's RTL:
+On RTL:
 
 ::
 
     signoff run signoff/huaihe_vrf.toml --only lock,design,bench,coverage -j 2 --out build/signoff/latency
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 22 s
     PASS  bench        16 of 16 items passed, 102 s
     PASS  coverage     3 of 3 items passed, 119 s
@@ -174,10 +175,10 @@ On the top's netlists, with the partitions from RTL:
 
 All twelve runs passed on the synthesized and on the final netlist of the
 top, each from three random starts and from all ones, and the ``latency``
-run printed the same nine figures as on RTL in every one of them.
+run printed the same nine figures as on RTL in each of them.
 
-The partitions' sign-off configurations run the same bench with the
-partition's netlist in place of ``u_slice0`` or ``u_mask``. Their design
+The sign-off configurations of the partitions run the same bench with the
+partition netlist in place of ``u_slice0`` or ``u_mask``. Their design
 files list the eleven earlier runs, and with the new bench code those
 passed:
 
@@ -188,7 +189,7 @@ passed:
     signoff run signoff/vrf_slice.toml --only gatesim -j 2 --out build/signoff/latency-gatesim-vrf_slice
     PASS  gatesim      22 of 22 items passed, 164 s
 
-The ``latency`` run was then given to the partitions' netlists through
+The ``latency`` run was then given to the partition netlists through
 copies of their design files and configurations outside the repository,
 which list that run alone. It passed on the synthesized and final netlist of
 each partition from all four starts, with the same nine figures (``PASS
@@ -198,7 +199,7 @@ do not list the run yet.
 Bad inputs
 ----------
 
-The mask limit's check was shown to fail on a copy of the program with
+The check of the mask limit was shown to fail on a copy of the program with
 its probes six cycles behind the compare, written outside the repository by
 a copy of the generator:
 
@@ -211,7 +212,7 @@ a copy of the generator:
 
 Every check of a bus was shown to fail on a copy of the RTL outside the repository
 with one register added to a bus (late) or taken out of it (early). Each
-copy got its own copy of ``design.json`` and of the sign-off configuration,
+copy got a separate copy of ``design.json`` and of the sign-off configuration,
 and ran the whole bench:
 
 ::
@@ -393,13 +394,13 @@ the first round, see below).
      - compares
      - ``cycle 1051: command 303: scalar 75000000000000000a, expected 75000000000000001e``
 
-Most of these copies fail in every run, since a late command or operand
-bus corrupts nearly every result. The others fail in a few runs only:
+Most of these copies fail in all runs, because a late command or operand
+bus corrupts nearly all results. The others fail in a few runs only:
 
 - ``kill_late`` fails only in ``latency``, and no run before it caught the
   copy. A late kill lands on the op behind the killed one, which the flush
-  kills anyway, so only the killed op's own write gets through, and its
-  retry writes the same value unless the op writes its own source.
+  kills anyway. Only the write of the killed op itself gets through, and
+  its retry writes the same value unless the op writes its own source.
 - ``mask_kill_late`` fails in ``parity`` and ``latency``, through the mask
   write count on the ring.
 - ``kill_early``, ``parity_late`` and ``parity_early`` fail in ``parity``
@@ -430,12 +431,13 @@ sum of such a path (read to write for a permute, compare to mask read for
 the mask loop) and not each bus alone.
 
 The load taps show this most plainly. ``ld_take`` and ``ld_data`` both one
-cycle late (``tap_both_late``) passed every run, because the FIFO entry is
-only popped at *e+11*, so the loaded value and its write edge do not change.
+cycle late (``tap_both_late``) passed all runs, because the FIFO entry is
+only popped at *e+11* and the loaded value and its write edge do not
+change.
 Either signal late on its own pushes a neighbouring word and fails.
 
-A killed op's own write is not seen through its register when the op
-leaves its sources alone, since its retry writes the same value. The
+The write of a killed op is not seen through its register when the op
+leaves its sources alone, because its retry writes the same value. The
 ``latency`` run therefore kills an op that writes its own source. A killed
 compare cannot be seen that way at all, and only the mask partition's write
 count on the ring shows a late kill there. A kill that reaches the mask

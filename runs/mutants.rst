@@ -87,12 +87,12 @@ huaihe_vrf                    30 of 30, 18 of 20         30 of 30, 18 of 20
 ============================  =========================  =========================
 
 The figures come from ``signoff run signoff/NAME.toml --only
-lock,design,bench,coverage,mutants -j 8``, where bench and coverage passed at
-every level. The top's figures before the change are those of the record
-above, not a new run. The bars are 85% of 30 and 70% of 20. The parity run grew from
-3,800 to 31,000 cycles and takes about one second. Each new check was first
-seen to fail on a copy of the RTL, kept outside the repository, with the
-survivor's change made by hand.
+lock,design,bench,coverage,mutants -j 8``, where bench and coverage passed
+at every level. The top's figures before the change are those of the record
+above, not a new run. The bars are 85% of 30 and 70% of 20. The parity run
+grew from 3,800 to 31,000 cycles and takes about one second. Each new check
+was first seen to fail on a copy of the RTL, kept outside the repository,
+with the survivor's change made by hand.
 
 Survivors that remain
 ---------------------

@@ -17,7 +17,7 @@ macro's typical view derated by 10%, so they are estimates.
 
 The slice's worst path starts at the immediate-select register of the ALU,
 which fans out to about 64 loads across all 128 bits and costs about 240 ps
-before the adder; the path then runs through the prefix adder and the EX
+before the adder. The path then runs through the prefix adder and the EX
 output bypass into an operand register. The read path from the macros into
 the operand registers has about 270 ps to spare. The mask partition's worst
 path is the RA read: tag decode, the 40-way select, the same-cycle forward and

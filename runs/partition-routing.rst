@@ -71,8 +71,8 @@ gave
       rebuilt, levels, goals, faults, record
 
 with mutants at 93.3% (slice) and 100% (mask) of 30, and 95% and 80% of 20
-in control logic. Both runs used ``-j 6`` or ``-j 4`` and ``--record``; the
-layouts are those of the table above.
+in control logic. Both runs used ``-j 6`` or ``-j 4`` and ``--record``, on
+the layouts of the table above.
 
 Second route of the slice
 -------------------------
@@ -114,10 +114,9 @@ layout's sign-off run gave
 
 with setup at +29.6 ps, hold at +0.9 ps, clock slew 55.2 ps, 58.1%
 utilization and 103.6 mW. The smaller leaf clusters brought stronger leaf
-buffers, and the drop peaks at one of them; the grid around it has not been
-traced yet. Both misses are
-listed in ``signoff/pending``; the first routes' sign-off passes above no
-longer describe the slice.
+buffers, and the drop peaks at one of them. The grid around it has not been
+traced yet. Both misses are listed in ``signoff/pending``. The sign-off
+passes of the first routes above no longer describe the slice.
 
 The scan shift simulation of the routed mask partition passed with all
 seven chains (the run record "Scan chains and the shift simulation").
@@ -140,18 +139,18 @@ that branch (six registers in this run) before ``cts_post.tcl``.
 
 *Drop.* Rows stop 2 um short of each macro, and an M5 strap that falls in
 that gap meets no rail, so beside macro columns 1 and 3 the row ends were
-fed from one side, 1.6 to 1.8 um away; ``clkbuf_2_0_0`` and
+fed from one side, 1.6 to 1.8 um away. ``clkbuf_2_0_0`` and
 ``clkbuf_2_1_0`` (both BUFx12) stood on one such rail. ``slice_pdn.tcl``
 adds a strap pair 0.25 um inside any row end beside a macro with no pair
 within 0.8 um (four pairs).
 
-*Hold.* Repair aims 20 ps above zero (10 before), since flat timing reads
+*Hold.* Repair aims 20 ps above zero (10 before), because flat timing reads
 hold inside the slice 4 to 6 ps worse than the slice alone. This cost
 about 2,700 more hold buffers and two points of utilization.
 
 *Spine pins.* With the whole east edge open, the pin placer still put 52
-pins in 5 um; ``slice_pins.tcl`` now deals the 401 pins evenly over the M4
-tracks of the core's height (23 or 24 in 5 um).
+pins in 5 um. ``slice_pins.tcl`` now deals the 401 pins evenly over the M4
+tracks of the core height (23 or 24 in 5 um).
 
 *Global routing.* The router's first pass sent one branch clock net on a
 detour, which read 90 ps at FF during repair, and hold repair padded the
@@ -176,8 +175,8 @@ Power                      103.6 mW            103.7 mW
 =========================  ==================  ==================
 
 The drop now peaks at a macro (3.27 mV against 3.5 mV). The sign-off run
-(``signoff run signoff/vrf_slice.toml -j 6 --record``) passed every check
-and failed only on the two pending rows, which now matched nothing; with
-the rows removed the slice is run again (``runs/signoff.csv``). Scan shift
+(``signoff run signoff/vrf_slice.toml -j 6 --record``) passed each check
+and failed only on the two pending rows, which now matched nothing. With
+the rows removed the slice was run again (``runs/signoff.csv``). Scan shift
 passed on all eight chains, and the floorplan, flow and early sign-off
 checks passed.

@@ -20,7 +20,7 @@ bench and mutants.
 The layout runs called for no change of the RTL. Their misses (the run
 records "Routing of the partitions" and "Routing of the top") lie in the
 clock trees, the grid and the top's routing. One question was found in the
-RTL and left as it is: an injection armed by a ring write that reaches a
+RTL and left as it is. An injection armed by a ring write that reaches a
 slice while the core is in reset is armed in some handshake phases and not
 in others, and the interface now leaves that case undefined (the run record
 "Mutants").

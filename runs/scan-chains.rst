@@ -1,12 +1,13 @@
 Scan chains and the shift simulation
 ====================================
 
-Scan was inserted in both partitions by the project's odb scripts (every
+Scan was inserted in both partitions by the project's odb scripts (each
 plain flop swapped for its SDFH twin after the floorplan, chains stitched by
-location after global placement) and flushed with ``scripts/scan_shift.py``
-on the placed databases: the gate netlist written from the database, cell
-models from the kit's Liberty, a pseudo-random pattern through every chain
-at once in shift mode with both clocks at 10 ns.
+location after global placement). The placed databases were then flushed
+with ``scripts/scan_shift.py``. It simulates the gate netlist written from
+the database, with cell models from the Liberty of the kit, and shifts a
+pseudo-random pattern through all chains at once in shift mode with both
+clocks at 10 ns.
 
 =============  ==========================================  =========  ========
 Level          Chains (flops)                              Cycles     Verdict
@@ -73,6 +74,7 @@ the Verilator build.
 
 The routed slice was flushed the same way (``make scan-shift-vrf_slice`` on
 its ``6_final.odb``) and passed: eight of eight chains, 401 to 402 flops on
-``clk`` and 80 on ``ring_clk``, all 2,889 flops, 904 cycles, 36 s. The top's
-own chains and the partitions' chains through its ports are flushed once the
-top has a routed database.
+``clk`` and 80 on ``ring_clk``, all 2,889 flops, 904 cycles, 36 s. The
+chains of the top, and the partition chains through its ports, were later
+flushed on the routed top and passed on all 47 chains (scan-3 in
+``runs/runs.csv``, the run record "Routing of the top").

@@ -8,10 +8,10 @@ floorplan outline and its port budgets. The figures below are therefore
 estimates, with ideal clocks and placement parasitics. Synthesis gave 21,157
 cells of the top's own, 13,310 of them in the crossbar.
 
-The outline came out at 317.1 x 198.2 um (1.600:1): two slices of 107.1 um
-and the 40 um spine across, the west strip of 12.2 um, the mask partition of
-44.9 um and a gap of 5.4 um beside it; two slice rows of 90.7 um and a 10.8 um
-channel down.
+The outline came out at 317.1 x 198.2 um (1.600:1). Across, it holds two
+slices of 107.1 um and the 40 um spine, the west strip of 12.2 um, the mask
+partition of 44.9 um and a gap of 5.4 um beside it. Down, it holds two slice
+rows of 90.7 um and a 10.8 um channel.
 
 =======  ====================================  ================  ==================================
 Run      Setting                               Result            Cause and what followed

@@ -24,13 +24,13 @@ A probe of five iterations on the same database gave
 The congestion report put the overflow in three places. At the channel's
 west mouth (x 55 to 80 um) the mask partition's byte-enable and compare
 wires leave a 28 um band of pins on its east edge and must turn into the
-10.8 um channel beside every west-to-east command; most edges there had no
+10.8 um channel beside the west-to-east commands. Most edges there had no
 capacity left at all. Four nets ran across slice 2 and one across slice 0,
 where the top owns no horizontal layer, because the channel was full. At
 the spine's south end, 2,500 BUFx2 hold buffers stood on the inputs of the
 load-return bus in a 40 x 12 um area at full density.
 
-The hold buffers come from the port budgets. Every input is held to a
+The hold buffers come from the port budgets. Each input is held to a
 minimum delay of 0 against the mean clock arrival, and with 5% derates on a
 480 ps clock path to the reference register and to the capturing one, and
 no reconvergence credit between them, each input needs some 50 ps at the
@@ -39,7 +39,7 @@ platform's list bars, and took 1,218 HB4 cells there in place of 2,500
 BUFx2.
 
 The fixes were a 10.8 um gap beside the mask partition and an 11.88 um
-channel (both under the 12 um limit; die 322.7 x 201.7 um), no rows in the
+channel (both under the 12 um limit, die 322.7 x 201.7 um), no rows in the
 strips between the slices and the die's north and south edges, fewer M7
 straps over the spine, and clock-tree leaves within 20 um. Global routing
 then ended in 4 minutes:
@@ -48,7 +48,7 @@ then ended in 4 minutes:
 
     Total          3777522        894091           23.67%             0 /  0 /  0
 
-which is the congestion map with no overflow that review row R10 asks for.
+which is the congestion map with no overflow of review row R10.
 
 Detailed routing failed
 -----------------------
@@ -60,11 +60,11 @@ Detailed routing of that database stopped in its first iteration:
     [ERROR DRT-0255] Maze Route cannot find path of net perm_res\[363\] in
     worker of routeBox ( 171570 47880 ) ( 175560 51870 ).
 
-Every such net ends on a spine-side pin of slice 2 or slice 3, the two that
+Each such net ends on a spine-side pin of slice 2 or slice 3, the two that
 are mirrored about x. The slice's M4 and M6 tracks start 12 and 16 nm above
 its edge, and its height is a multiple of 48 nm and 32 nm past a multiple
 of 64 nm, so once mirrored no shift puts both layers' pins on the top's
-tracks; placement had left 189 of each slice's 401 pins off them. The slice
+tracks. Placement had left 189 of the 401 pins of each slice off them. The slice
 now places all its spine-side pins on M4, and the top shifts the mirrored
 slices so that those land on its M4 tracks.
 
@@ -97,14 +97,14 @@ First full pass
 The slice was routed again with its spine-side pins on M4 (the run record
 "Routing of the partitions"), and the top was built against its views from
 synthesis on. Two more causes showed on the way. The wire from the clock
-tree to ``u_slice1``'s clock pin came out at 289 ps with global routing,
-against about 200 ps in the tree's estimate, because clock nets could use
-M4; they now route on M5 to M7, as the estimate assumes, which took hold at
-the slices' inputs from -99 to -82 ps. Repair after global routing then met
-some 2,000 slice inputs short of hold, and placed about 20 buffers a minute
-with incremental routing, which would have taken hours; it now repairs
-setup only, with a hold margin of -200 ps, and the crossbar's setup, -183 ps
-with global-route parasitics, was repaired there.
+tree to the clock pin of ``u_slice1`` came out at 289 ps with global
+routing, against about 200 ps in the estimate of the tree, because clock
+nets could use M4. They now route on M5 to M7, as the estimate assumes,
+which took hold at the slice inputs from -99 to -82 ps. Repair after global
+routing then met some 2,000 slice inputs short of hold, and placed about 20
+buffers a minute with incremental routing, which would have taken hours. It
+now repairs setup only, with a hold margin of -200 ps, and the crossbar
+setup, -183 ps with global-route parasitics, was repaired there.
 
 Detailed routing was stopped after eight iterations:
 
@@ -140,9 +140,10 @@ constraints, exceptions, sdc and rtl, and failed:
     SIGNOFF FAIL huaihe_vrf (not signed off): 19 passed; failed: structure,
       crossings, grid, routing, ir, drc, lvs, slack, clocks, electrical, levels
 
-Almost all DRC markers are V6 spacing in the via stacks that join the top
-grid's M2 rails to its M7 straps: that connection uses pdngen's default cut
-pitch, where the partitions' M6 to M7 connections use 0.078 um. Bench,
+Almost all DRC markers are V6 spacing in the via stacks that join the M2
+rails of the top grid to its M7 straps. That connection uses the default
+cut pitch of pdngen, where the M6 to M7 connections of the partitions use
+0.078 um. Bench,
 gate-level simulation, coverage (100% of lines and branches), mutants (30 of
 30, 18 of 20 in control) and power (427 mW) passed.
 
@@ -151,10 +152,11 @@ configuration: ``scl_data[71]`` is 0 by the interface, and the reset
 synchronizers of ``vrf_rst`` had no ``[[crossing]]``. Both were added after
 the run. The others stand in ``signoff/pending`` with their figures.
 
-The project's own checks on the same layout: the scan shift passed through
-all 47 chains of the top (55 to 560 flops, 4,000 of the top's own flops and
-the partitions' chains through their ports); flat timing with both levels'
-netlists and parasitics gave
+The project's own checks ran on the same layout. The scan shift passed
+through all 47 chains of the top (55 to 560 flops, 4,000 flops of the top
+itself and the partition chains through their ports). Flat timing with the
+netlists and parasitics of both levels gave the following, with the scan
+inputs as the worst setup paths:
 
 ::
 
@@ -163,11 +165,11 @@ netlists and parasitics gave
     flat_timing: func FF setup WNS -425.7 ps, hold WNS -30.5 ps
     flat_timing: shift SS setup WNS 818.0 ps, hold WNS -34.1 ps
 
-whose worst setup paths are the scan inputs; the clock report gave an
-insertion delay of 624 to 812 ps on ``clk`` (skew 189 ps) and 71.8% of the
-core covered by cells and partitions; the SLVT share was 10.5% of the top's
-cells. The same runs give the worst slack through each
-partition's functional ports, which the plan's section on partition ports
-lists: the budgets hold inside the partitions, the east slices' inputs miss
-setup by up to 269 ps over the long links, and the west slices' outputs miss
-hold by up to 11.4 ps at the crossbar.
+The clock report gave an insertion delay of 624 to 812 ps on ``clk`` (skew
+189 ps) and 71.8% of the core covered by cells and partitions. The SLVT
+share was 10.5% of the top cells. The same runs give the worst slack
+through the functional ports of each partition, which the plan lists in its
+section on partition ports. The budgets hold inside the partitions. The
+inputs of the east slices miss setup by up to 269 ps over the long links,
+and the outputs of the west slices miss hold by up to 11.4 ps at the
+crossbar.

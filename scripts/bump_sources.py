@@ -15,8 +15,8 @@ PITCH = 50.0
 PAD = 16.0
 STEP = 2.0
 
-# Each rail's bumps sit on its own copy of the grid; VSS is shifted by half
-# a pitch in both axes, which makes the two rails a checkerboard.
+# VSS bumps are shifted by half a pitch in both axes, which makes the two
+# rails a checkerboard.
 RAILS = {"VDD": 0.0, "VSS": PITCH / 2}
 
 STRAPS_TCL = r"""

@@ -226,7 +226,6 @@ proc end_group {end} {
     return [inst_group [$object getInst]]
 }
 
-# pins of a pattern
 proc pattern_pins {pattern} {
     global block
     set pins {}
@@ -582,7 +581,6 @@ proc summary {name hops {expected 0}} {
             {*}[lmap kind {planned repair hold port} {thousands [dict get $kinds $kind]}] $most]]
 }
 
-# A hop traced back from a load
 proc hop_back {load} {
     lassign [trace_back [pin_net $load]] driver nets cells
     return [list [list $driver] [list $load] $nets $cells [llength [inserted $cells]]]

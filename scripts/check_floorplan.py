@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its flow settings to the floorplan targets of the specification."""
+"""Holds a placed level and its flow settings to the floorplan and scan targets."""
 import argparse
 import json
 import re
@@ -148,7 +148,7 @@ def main():
     crowded = [m["name"] for m in macros for row in facts["rows"] if overlaps(m["box"], row, ROW_KEEPOUT_UM - 1e-3)]
     verdict.item("keepouts/rows", not crowded, f"{len(crowded)} macros with a row closer than {ROW_KEEPOUT_UM} um")
 
-    # starting utilization, which the specification sets for the partitions
+    # starting utilization of the partitions
     if args.stat and args.level != "huaihe_vrf":
         cells, macro_area = synth_area(args.stat)
         core = facts["core"]

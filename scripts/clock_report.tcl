@@ -1,8 +1,8 @@
 # Utilization, clock insertion delay and skew of a routed level:
 #   LEVEL=name ODB=6_final.odb SPEF=6_final.spef SDC=mode.sdc LIBS="..." \
 #     openroad -exit -no_init scripts/clock_report.tcl
-# Insertion delay is the late arrival of the clock at each register's clock
-# pin, partitions' pins and macros aside; skew is the spread of those
+# Insertion delay is the late arrival of the clock at each register clock
+# pin, partition pins and macros aside. Skew is the spread of those
 # arrivals in each clock. It exits with 1 when a file is missing, a clock
 # reaches no register or is not propagated, or a clock net drives more
 # registers than a tree's leaf would.

@@ -139,9 +139,9 @@ read_all_parasitics
 
 # Constraints
 #
-# The top's mode file, from the root, as sign-off reads it, with the tree
-# built. The register-file macro has a typical view only, so it takes a 10%
-# derate on top of the 5% that every cell and net gets.
+# The mode file of the top, from the root, as sign-off reads it, with the
+# tree built. The register-file macro has a typical view only and takes a
+# 10% derate on top of the 5% of all cells and nets.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 if {[catch {source flow/constraints/huaihe_vrf.$mode.sdc} message]} {

@@ -82,12 +82,10 @@ def produced(path):
 
 # GDS of the top
 #
-# ORFS's finish merges the partitions' GDS into the top's when the top's
-# configuration names them. Each cell under a partition must then hold the
-# same shapes and instances as in the partition's own GDS. Library and via
-# cells that several levels share come out with their shapes once per level,
-# all in the same place, so shapes are compared as sets. An empty partition
-# cell is merged here from the partition's GDS.
+# Each partition cell must hold the shapes and instances of the partition
+# GDS. Shapes are compared as sets, because the ORFS merge leaves the shapes
+# of shared library and via cells once per level in the same place. An empty
+# partition cell is merged here from the partition GDS.
 def contents(layout, cell):
     shapes = {(str(layout.get_info(layer)), str(shape)) for layer in layout.layer_indexes()
               for shape in cell.shapes(layer).each()}

@@ -362,8 +362,8 @@ def build_models(level, work):
     if not kit:
         raise CheckError(f"{level}: the flow gives no kit Liberty (is FLOW_HOME set?)")
     cells = work / "cells.v"
-    # read_liberty skips the clock gate, which has no function; its model
-    # comes from models/ with the macro's.
+    # read_liberty skips the clock gate, which has no function. Its model
+    # comes from models/ with that of the macro.
     script = "".join(f"read_liberty -ignore_miss_func {lib}; " for lib in kit)
     script += f"write_verilog -noattr {cells}"
     seconds = run(["yosys", "-q", "-p", script], work / "yosys.log", 600, dict(os.environ, TMPDIR="/tmp"))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Share of SLVT standard cells in a netlist or DEF, held to the specification's limit."""
+"""Share of SLVT standard cells in a netlist or DEF, at most 28% by default."""
 import argparse
 import re
 import sys

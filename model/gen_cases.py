@@ -1312,6 +1312,7 @@ def run_core_reset(prog):
             prog.ring(0, write=1, data=0)
         prog.idle()
         prog.check([vd])
+        prog.idle()
     prog.ring(1, write=1, data=0)
     prog.idle()
 

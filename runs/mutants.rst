@@ -133,3 +133,165 @@ arms one when it lands while the core is in reset or initializing. For a
 write that landed during a six-cycle core reset, we saw the RTL arm an
 injection in some handshake phases and not in others, so no test covers the
 case.
+
+Survivors at commit 50acbb4
+---------------------------
+
+``signoff run signoff/vrf_mask.toml --only lock,design,bench,mutants -j 3``
+and the same for ``signoff/vrf_slice.toml`` gave the figures of the table
+above (mask 30 of 30 and 16 of 20, slice 28 of 30 and 19 of 20). The bench
+caught the mask's ``seen`` mutant (mask 5) in the ``core_reset`` run. The
+survivors were:
+
+::
+
+    mask 95 (control): rtl/common/vrf_cdc_word.sv:57: 'req_sync != seen' inverted as the condition of 'end else if (req_sync != seen) begin', in the logic of u_ring.u_stat_cdc.dst_data
+    mask 100 (control): rtl/mask/vrf_mask_scalar.sv:120: u_file.rst_n stuck at 1 as the condition of 'if (!rst_n) begin', in the logic of u_scalar.stage_valid
+    mask 105 (control): rtl/common/vrf_cdc_word.sv:53: u_ring.u_ctrl_cdc.dst_rst_n stuck at 1 in 'if (!dst_rst_n) begin', in the logic of u_ring.u_ctrl_cdc.dst_loaded
+    mask 109 (control): rtl/mask/vrf_mask.sv:76: hs_rst_n_q stuck at 1
+    slice 8 (all): rtl/common/vrf_cdc_word.sv:53: u_ring.u_ctrl_cdc.u_req_sync.stable stuck at 0 in 'if (!dst_rst_n) begin', in the logic of u_ring.u_ctrl_cdc.seen
+    slice 9 (all): rtl/slice/vrf_slice_pipe.sv:29: bit 69 of a constant inverted in 'if (!rst_n) begin', in the logic of u_pipe.stage_be
+    slice 91 (control): rtl/common/vrf_cdc_word.sv:57: 'req_sync != seen' inverted as the condition of 'end else if (req_sync != seen) begin', in the logic of u_ring.u_stat_cdc.dst_data
+
+None of them changes a port of its partition in every case, so each one
+needs the context that the cluster gives it. ``scripts/mutant_equiv.py``
+checks a mutant in such a context. It makes the mutated copy of the RTL
+from the original file and a patch in ``tests/cases/mutant_*.patch``, reads
+both copies with ``read_slang``, and puts them side by side in a harness
+from ``scripts/mutant_equiv/``, which drives both from the same inputs and
+asserts that what the cluster can see of them is equal. The harness holds
+the context (a shared copy of ``vrf_rst``, another ring node, the injection
+logic, or the point at which the top samples a value) and every environment
+assumption, each with its reason. SymbiYosys then proves the assertions with
+ABC's PDR from a start of zeros, with both clocks free (multiclock). A case
+passes only on a proof. A counterexample, a time-out or a crash fails it.
+The decided cases run as:
+
+::
+
+    scripts/mutant_equiv.py                  # build/mutant_equiv/CASE/
+    scripts/mutant_equiv.py CASE             # one case, also an undecided one
+    scripts/mutant_equiv.py CASE --patch P   # one case with another patch
+
+The four decided cases pass, ``stat_copy`` in six to nine minutes and the
+others in under a minute.
+
+The check was seen to fail on a mutation that is not equivalent. With
+``tests/cases/mutant_scalar_early.patch``, which loads the scalar delay
+line's second stage one cycle early, the ``scalar_valid`` case gives NOT
+EQUIVALENT with a counterexample of eleven steps and exits with 1.
+
+==================  ==============  =====================================================  ===============
+Survivor            Case            Context and assumptions                                Result
+==================  ==============  =====================================================  ===============
+mask 105            cdc_loaded      another node's control crossing with the same clocks   equivalent
+                                    and resets, and the top's AND of the loaded flags
+mask 100            scalar_valid    the top, which samples ``scl_value`` five edges after  equivalent
+                                    the line's valid and drops ops at a core reset
+slice 9             pipe_reset      byte enables compared from the third cycle after a     equivalent
+                                    reset, the other outputs always
+mask 95, slice 91   stat_copy       ring copies compared once the count and the resets     equivalent
+                                    have been still for eight ring edges, with the clock
+                                    ratio and the reset protocol
+mask 109            mask_hs_reset   the whole mask partition, with ``ring_out`` compared   undecided
+                                    sixteen ring edges after the last op or reset
+slice 8             slice_seen      the slice's control crossing and injection logic,      undecided
+                                    with ring writes only while the cluster runs
+==================  ==============  =====================================================  ===============
+
+What each proof shows:
+
+- Mask 105 leaves the loaded flag of the mask's control copy set through a
+  core reset. All six ring nodes take their clocks and their handshake
+  resets through registers of equal depth from the same synchronizers, so
+  their control crossings run in step, and the flag enters the cluster only
+  through the top's AND of all six. The check puts an unmutated crossing
+  beside the mask's and compares the AND and the mask's copy. It holds for
+  any sequence of the two resets, with no assumption.
+- Mask 100 lets the valid bits of the MPOP and MFF delay line run on through
+  a core reset. The harness samples ``scl_value`` where the top does, five
+  edges after the edge that takes the op's valid, and drops every op in
+  flight at a reset. A trace of the ``mask``, ``ops`` and ``core_reset`` runs
+  confirmed that offset at each of their 1,070 scalar results. The line's
+  extra shifts only move values that no completion takes.
+- Slice 9 sets byte 5 of S5's byte enables while the slice is in reset. It
+  differs from the original in reset and for two cycles after, until the bit
+  has left S6. In those cycles the register file's zero fill holds the write
+  pins (``init_active`` is set by the same reset and lasts 32 cycles), the
+  stored injection is disarmed, and no operand is captured, since the first
+  op is accepted 41 cycles after the release. The check proves that the
+  byte enables agree from the third cycle after a reset on and the other
+  outputs always. The rest of the argument stands on those three facts of
+  the RTL, which the check does not cover.
+- Mask 95 and slice 91 let the ring copy of a status count take the held
+  word in every cycle but the one of a request edge. The copy then follows
+  the count sooner than the handshake would, but within the eight ring
+  cycles that the interface allows, and a status read takes the copy as its
+  command nibble passes. So the check compares the two copies wherever the
+  count and both resets have been still for eight ring edges. It needs the
+  clock ratio (four or five ``clk`` edges in each ring period, from 900 and
+  200 MHz), the power-up reset, and each later reset asserted alone, which
+  the harness takes as at least eight ring cycles after the other one.
+
+Without that last assumption the check found a counterexample for both the
+original and the mutant: with the two reset pins pulsed within a few cycles
+of each other, a crossing's handshake was left with two transfers in flight,
+after which the original copy captured the held word at every ring edge.
+The interface does not say how far apart the two resets must be. We have
+not looked further into this case.
+
+The mask's ``seen`` mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Mask 5 clears ``seen`` of the control crossing during a core reset instead
+of letting it follow the request. The source side then waits through the
+reset with a word taken before the ring write that the reset run sends, and
+the copy takes that stale word at the release. It is replaced three ring
+edges after the ring clock runs again. With the ring clock stopped over the
+release, the other nodes need one, two or three edges for their first load,
+depending on where the stop fell in their handshake (which repeats every
+three ring cycles). The first op sees the stale predication switch only when
+they need a single edge.
+
+Tracing the ``core_reset`` run on a copy of the RTL with the mutation made
+by hand showed why it is caught in one repetition of six. Each repetition
+ends with the read-back of the splat's register, but the next repetition's
+core reset follows its MFF by one cycle and drops it, so only the last
+read-back ever completes. With an idle after the read-back in
+``model/gen_cases.py`` the run checks all six, the unmutated RTL passes it,
+and it catches the mutant in two repetitions, those whose stop fell one edge
+before a handshake step. Letting the bench place each stop on the next ring
+cycle with a given remainder modulo six after the ring reset's release,
+rotating over the six repetitions, puts two of them on that phase whatever
+the program's timing. With both changes the unmutated RTL passed all eleven
+runs (3.7 s together) and the mutant failed ``core_reset`` in two
+repetitions. Both changes are now in the generator and the testbench, and
+``core_reset.hex`` was written again with them. The partition's run of
+lock, design, bench, coverage and mutants then passed with 30 of 30 and 16
+of 20, and its log of mask 5 has two bench errors in ``core_reset``, at
+cycles 3398 and 5647.
+
+Survivors that remain
+~~~~~~~~~~~~~~~~~~~~~
+
+Two checks ran into their 40-minute time-out without a proof or a
+counterexample, so mask 109 and slice 8 stay listed as weaknesses of the
+bench:
+
+- Mask 109 never resets the source side of the mask's status crossing. The
+  handshake then runs through the power-up reset and comes out of it in
+  another phase than the original, so the ring copy follows the count at
+  other edges, again within eight ring cycles. ``mask_hs_reset`` puts the
+  whole partition in the harness of ``stat_copy`` and compares ``ring_out``
+  sixteen ring edges after the last op or reset. ABC's PDR did not finish it.
+- Slice 8 is the ``seen`` mutant in the slice. Its control copy matters
+  only through the injection logic and the loaded flag. With a ring write
+  that lands during a core reset the mutant arms an injection after it,
+  which the interface leaves undefined. ``slice_seen`` excludes such writes
+  and was not decided. Working through the handshake by hand, we expect a
+  narrow window in which the mutant also differs for a defined case: a ring
+  write that reaches the slice on an edge at which the source starts a
+  transfer, followed within about one ``clk`` cycle by a core reset. This has
+  not been tried in simulation.
+
+The design was not changed.

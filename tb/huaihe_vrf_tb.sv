@@ -54,8 +54,11 @@ module huaihe_vrf_tb;
         forever #(period_ns / 2.0) clk = ~clk;
     end
 
-    // The ring clock can be stopped, always in its low phase.
+    // The ring clock can be stopped, always in its low phase. A stop takes
+    // effect after the ring edge that ring_stop_at names.
     bit ring_clock_on;
+    longint ring_stop_at;
+    int ring_stops;
 
     initial begin
         ring_clk = 1'b0;
@@ -1185,7 +1188,21 @@ module huaihe_vrf_tb;
                 if (now < due) begin
                     return 1'b0;
                 end
-                ring_clock_on = command[72];
+                // Successive stops fall on successive ring cycles modulo six,
+                // counted from the ring reset's release, so that together
+                // they meet the crossings' handshakes in every phase
+                // whatever the program's timing.
+                if (command[72]) begin
+                    ring_clock_on = 1'b1;
+                    ring_stop_at = -1;
+                end else begin
+                    ring_stop_at = ring_cycle + 2;
+                    for (int i = 0; i < 6 && ring_k <= ring_stop_at &&
+                         (ring_stop_at - ring_k) % 6 != 64'(ring_stops % 6); i++) begin
+                        ring_stop_at++;
+                    end
+                    ring_stops++;
+                end
                 if (!command[72]) begin
                     ready_low_to = 64'h7FFFFFFFFFFFFFFF;
                     loads_from = 64'h7FFFFFFFFFFFFFFF;
@@ -1230,6 +1247,9 @@ module huaihe_vrf_tb;
     always @(posedge ring_clk) begin
         int index;
         ring_cycle <= ring_cycle + 1;
+        if (ring_cycle + 1 == ring_stop_at) begin
+            ring_clock_on = 1'b0;
+        end
         index = int'((ring_cycle + 1) % 64);
         if (ring_expect_on[index]) begin
             if ((ring_out & ring_expect_mask[index]) != (ring_expect[index] & ring_expect_mask[index])) begin
@@ -1441,6 +1461,8 @@ module huaihe_vrf_tb;
         rst_n = 1'b0;
         ring_rst_n = 1'b0;
         ring_clock_on = 1'b1;
+        ring_stop_at = -1;
+        ring_stops = 0;
         iss_valid = 1'b0;
         iss_uop = '0;
         ring_in = 4'h0;

@@ -95,7 +95,7 @@ RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`).
 
 The project needs the `signoff` command, which is the sign-off of every
 level, OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3. The main
+`read_slang`, Verilator, Icarus Verilog, KLayout, SymbiYosys (`sby`, for the mutants' equivalence checks) and Python 3. The main
 targets are:
 
 | Target | What it does |
@@ -110,6 +110,7 @@ targets are:
 | `make scan-shift-vrf_slice`, `-vrf_mask`, `-huaihe_vrf` | flush a pattern through every scan chain of a level's layout netlist |
 | `make handoff` | the hand-off set of every level from the final databases under `build/handoff/`, with `MANIFEST.csv` (`doc/integration.rst`, "Hand-off set"). It needs `make huaihe_vrf-flat-timing` first for the budget SDC of the partitions |
 | `make bus-plan` | the bus plan as built, read from the final database of the top into `doc/bus_plan_built.rst` |
+| `scripts/mutant_equiv.py` | equivalence checks of the surviving mutants against the original RTL in their cluster context (`runs/mutants.rst`) |
 | `make fourstate`, `make lint` | four-state reset simulation in Icarus, Verilator lint |
 
 The test command is:

@@ -40,6 +40,13 @@ keeps the ring registers. ``iss_ready`` is first high 41 cycles after the
 edge at which ``rst_n`` is first sampled high. A ring reset clears the
 control registers and disturbs no core traffic.
 
+Keep the two resets at least eight ``ring_clk`` cycles apart when each is
+asserted alone. An equivalence check of the status crossings found that two
+reset pulses a few cycles apart can leave a crossing's handshake with two
+transfers in flight, after which the ring copy of a status count takes the
+held word at every ring edge (the run record "Mutants and coverage of the
+bench"). No test covers that case.
+
 What the core must do
 ---------------------
 

@@ -508,7 +508,7 @@ launching registers load:
 
 **As built.** The two tables below are traced bit by bit by ``make
 bus-plan`` (``scripts/bus_plan.tcl``) from the final database of the routed
-top, here route-5, built from a clean checkout of commit 3c608ba. The first
+top, here clean-4, built by make signoff from a clean checkout of 50acbb4. The first
 line of the generated tables names that database and the commit at which
 the script ran.
 
@@ -693,27 +693,28 @@ commands, which drive the macros' pins directly.
 
 The budgets were held against flat timing of the routed top, with each
 level's netlist and extracted parasitics (``make huaihe_vrf-flat-timing``,
-the run record "Closure of the top", route-5). The worst slack through
-each partition's functional ports, scan ports aside, was:
+the run record "Closure of the top", clean-4 at commit 50acbb4). The worst
+slack through each partition's functional ports, scan ports aside, was:
 
 ==============  ===================  ===================  ===================  ===================
 Partition       Inputs, setup SS     Inputs, hold FF      Outputs, setup SS    Outputs, hold SS
 ==============  ===================  ===================  ===================  ===================
-``u_slice0``    +203.4 ps            +32.3 ps             +120.8 ps            -0.7 ps
-``u_slice1``    +15.5 ps             +32.5 ps             +107.5 ps            +4.2 ps
-``u_slice2``    +123.0 ps            +24.2 ps             +146.1 ps            -2.4 ps
-``u_slice3``    +11.0 ps             +25.6 ps             +96.6 ps             -3.5 ps
-``u_mask``      +191.5 ps            +27.5 ps             +411.4 ps            +62.3 ps
+``u_slice0``    +203.0 ps            +34.9 ps             +123.5 ps            +17.0 ps
+``u_slice1``    +18.0 ps             +35.1 ps             +112.0 ps            +21.9 ps
+``u_slice2``    +121.8 ps            +24.7 ps             +154.1 ps            +25.0 ps
+``u_slice3``    +6.2 ps              +25.3 ps             +101.4 ps            +21.9 ps
+``u_mask``      +192.7 ps            +28.5 ps             +410.5 ps            +59.8 ps
 ==============  ===================  ===================  ===================  ===================
 
 The inputs of the east slices meet their budget with the planned repeaters
 and the routed ECO. Route-3 missed it by 16.5 and 11.8 ps, and the first
-routed top by 87 and 269 ps. All inputs hold at FF. The permute outputs of
-the slices reach the crossbar input registers up to 3.5 ps early at SS,
-where the flat netlist sees the clock tree and derates of the slice rather
-than the latency of its view. The ECO of route-5 padded those hops against
-a view 5% earlier, which left six endpoints short. The budgets were left as
-they are, and the partition constraints were not changed.
+routed top by 87 and 269 ps. All inputs hold at FF. Flat timing sees the
+clock tree and derates of a slice where the top's own timing sees the
+latency of its view, and there the slices' permute outputs reach the
+crossbar input registers earlier. The routed ECO therefore pads those hops
+against a view 10% earlier than the slices' own derate. With 5% (route-5)
+six endpoints missed hold by up to 3.5 ps. The budgets and the partition
+constraints were not changed.
 
 Common to both partitions:
 

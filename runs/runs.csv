@@ -45,3 +45,6 @@ clean-3,vrf_slice,make signoff from a clean checkout (SIGNOFF PASS; signed off a
 clean-3,vrf_mask,make signoff from a clean checkout (SIGNOFF PASS),0.013,0,0.006,0,0,11175,3245,356ebb0,top-closure.rst
 route-5,huaihe_vrf,make huaihe_vrf-signoff from a clean checkout with the routed timing ECO (SIGNOFF PASS; flat timing hold -3.5 ps SS),0.0435,0,0.0097,0,0,30010,64738,3c608ba,top-closure.rst
 eco-5,huaihe_vrf,routed timing ECO with a 10% early derate on the slices' arcs on route-3; signoff without DRC (15 checks pass; flat timing passes),0.0466,0,0.0098,0,0,,64738,,top-closure.rst
+clean-4,vrf_slice,make signoff as one call from a clean checkout (SIGNOFF PASS; identical to clean-3),0.021,0,0.015,0,0,29597,8883,50acbb4,top-closure.rst
+clean-4,vrf_mask,make signoff as one call from a clean checkout (SIGNOFF PASS; identical to clean-3),0.013,0,0.006,0,0,11175,3245,50acbb4,top-closure.rst
+clean-4,huaihe_vrf,make signoff as one call from a clean checkout with the 10% ECO derate (SIGNOFF PASS; own checks pass; flat timing SS hold +10.6 ps),0.0466,0,0.0098,0,0,30096,64738,50acbb4,top-closure.rst

@@ -1,11 +1,17 @@
 name,figure,value
+huaihe_vrf,bench_bypass_cycles,1
+huaihe_vrf,bench_completion_cycles,9
+huaihe_vrf,bench_kill_ready_cycles,6
 huaihe_vrf,bench_load_bus_cycles,3
+huaihe_vrf,bench_load_use_cycles,11
 huaihe_vrf,bench_mask_loop_cycles,4
 huaihe_vrf,bench_operand_gbps,460.85
 huaihe_vrf,bench_permute_cycles,7
+huaihe_vrf,bench_permute_use_cycles,4
 huaihe_vrf,bench_power_from_ns,354.2
 huaihe_vrf,bench_power_to_ns,708.9
 huaihe_vrf,bench_random_tag_gbps,354.5
+huaihe_vrf,bench_scalar_cycles,9
 huaihe_vrf,cell_area_um2,4195.19
 huaihe_vrf,core_area_um2,64737.6
 huaihe_vrf,die_area_um2,65086.2
@@ -20,13 +26,19 @@ huaihe_vrf,setup_slack_ns,0.043522
 huaihe_vrf,synth_cells,21157
 huaihe_vrf,timed_endpoints,20686
 huaihe_vrf,wire_length_um,468689
+vrf_mask,bench_bypass_cycles,1
+vrf_mask,bench_completion_cycles,9
+vrf_mask,bench_kill_ready_cycles,6
 vrf_mask,bench_load_bus_cycles,3
+vrf_mask,bench_load_use_cycles,11
 vrf_mask,bench_mask_loop_cycles,4
 vrf_mask,bench_operand_gbps,460.85
 vrf_mask,bench_permute_cycles,7
+vrf_mask,bench_permute_use_cycles,4
 vrf_mask,bench_power_from_ns,354.2
 vrf_mask,bench_power_to_ns,708.9
 vrf_mask,bench_random_tag_gbps,354.5
+vrf_mask,bench_scalar_cycles,9
 vrf_mask,cell_area_um2,2075.9
 vrf_mask,core_area_um2,3245.39
 vrf_mask,die_area_um2,3784.73
@@ -40,13 +52,19 @@ vrf_mask,setup_slack_ns,0.013148
 vrf_mask,synth_cells,10191
 vrf_mask,timed_endpoints,12716
 vrf_mask,wire_length_um,124702
+vrf_slice,bench_bypass_cycles,1
+vrf_slice,bench_completion_cycles,9
+vrf_slice,bench_kill_ready_cycles,6
 vrf_slice,bench_load_bus_cycles,3
+vrf_slice,bench_load_use_cycles,11
 vrf_slice,bench_mask_loop_cycles,4
 vrf_slice,bench_operand_gbps,460.85
 vrf_slice,bench_permute_cycles,7
+vrf_slice,bench_permute_use_cycles,4
 vrf_slice,bench_power_from_ns,354.2
 vrf_slice,bench_power_to_ns,708.9
 vrf_slice,bench_random_tag_gbps,354.5
+vrf_slice,bench_scalar_cycles,9
 vrf_slice,cell_area_um2,3653.76
 vrf_slice,core_area_um2,8883.3
 vrf_slice,die_area_um2,9719.38

@@ -487,5 +487,59 @@ clock slew 47.4 ps and port skew 36.4 ps. Flat timing passed in all four
 runs, func and shift SS (setup +6.2 ps, hold +10.6 ps) and func and shift FF
 (hold +5.9 ps). DRC and the functional checks were not run on it.
 
-The ECO of the flow takes 10% from the commit after 1c8caa4 on. Route-5
-stays the recorded top until a whole run from a clean checkout carries it.
+The ECO of the flow takes 10% from commit 50acbb4 on.
+
+Clean-4: one make signoff from a clean checkout
+-----------------------------------------------
+
+A fresh clone of 50acbb4, with an empty build folder, ran ``make signoff``
+as one call. It started at 19:21 and ended at 22:25 with exit status 0,
+after three hours and four minutes on eight threads. Both partitions came
+out identical to clean-3, with the same sign-off figures. The top is route-5
+with the 10% derate, and its routed ECO reported::
+
+    timing_eco: routed: setup -49.6 ps, hold -44.8 ps, slew violations 24, clock pins over 62 ps: 36
+    timing_eco: after hold repair: setup 10.4 ps, hold 8.2 ps, slew violations 0, clock pins over 62 ps: 1
+    timing_eco: 831 new cells, 2209 nets to route again
+    eco_route: setup 46.6 ps, hold 9.8 ps, slew violations 0
+    route_eco: 0 violations in the report, 0 between a wire and a supply
+
+The figures of the ECO's own timing include its extra derates on the
+slices, which sign-off does not apply. The sign-off verdicts and the own
+checks were:
+
+::
+
+    SIGNOFF PASS vrf_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vrf_mask: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS huaihe_vrf: 30 passed; not applicable: lock, frozen, antenna, faults
+    flat_timing: func SS setup WNS 6.2 ps TNS 0.0 ps, hold WNS 10.6 ps TNS 0.0 ps
+    flat_timing: func FF setup WNS 281.0 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps
+    own-checks: pass
+
+The lock check was not applicable because the clone stood outside the
+folder that holds the locked limits. It passed in the release runs (run
+record "Release 1.0").
+
+===========================  ==============  ==============
+Top                          route-5         clean-4
+===========================  ==============  ==============
+Setup at SS                  +43.5 ps        +46.6 ps
+Hold at SS / FF              +9.7 / +10.0    +10.6 / +9.75
+Worst slew (limit 320 ps)    313 ps          308 ps
+Clock slew at TT             44.5 ps         47.4 ps
+Port skew, clk at SS         42.3 ps         36.4 ps
+Drop, VDD                    2.27%           2.27%
+Power                        427.4 mW        427.5 mW
+Wire                         468,689 um      468,723 um
+Flat timing, SS hold         -3.5 ps         +10.6 ps
+Flat timing, SS setup        +11.0 ps        +6.2 ps
+===========================  ==============  ==============
+
+The record check passed against the route-5 figures in
+``runs/signoff.csv``, which stay as they are. The own checks gave the clock
+report of the top as insertion 658.0 to 769.9 ps and skew 111.9 ps on
+``clk``, scan shift through all 47 chains, the floorplan checks with no
+failure, and an SLVT share of 10.1% for the top (12.3% slice, 16.8% mask).
+The flat timing miss of route-5 is gone, and ``signoff/pending`` is empty
+from 0536bfa on.

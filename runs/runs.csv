@@ -48,3 +48,9 @@ eco-5,huaihe_vrf,routed timing ECO with a 10% early derate on the slices' arcs o
 clean-4,vrf_slice,make signoff as one call from a clean checkout (SIGNOFF PASS; identical to clean-3),0.021,0,0.015,0,0,29597,8883,50acbb4,top-closure.rst
 clean-4,vrf_mask,make signoff as one call from a clean checkout (SIGNOFF PASS; identical to clean-3),0.013,0,0.006,0,0,11175,3245,50acbb4,top-closure.rst
 clean-4,huaihe_vrf,make signoff as one call from a clean checkout with the 10% ECO derate (SIGNOFF PASS; own checks pass; flat timing SS hold +10.6 ps),0.0466,0,0.0098,0,0,30096,64738,50acbb4,top-closure.rst
+release-0,vrf_slice,signoff run --release on clean-4's databases (failed: record; six new bench figures not yet recorded),0.021,0,0.015,0,0,29597,8883,0536bfa,release-1.0.rst
+release-0,vrf_mask,signoff run --release on clean-4's databases (failed: record; six new bench figures not yet recorded),0.013,0,0.006,0,0,11175,3245,0536bfa,release-1.0.rst
+release-0,huaihe_vrf,signoff run --release on clean-4's databases (stopped after the partitions failed record),,,,,,,,0536bfa,release-1.0.rst
+release-1,vrf_slice,signoff run --release on clean-4's databases (SIGNOFF PASS; 28 checks),0.021,0,0.015,0,0,29597,8883,2de89ff,release-1.0.rst
+release-1,vrf_mask,signoff run --release on clean-4's databases (SIGNOFF PASS; 27 checks),0.013,0,0.006,0,0,11175,3245,2de89ff,release-1.0.rst
+release-1,huaihe_vrf,signoff run --release on clean-4's databases (SIGNOFF PASS; 31 checks; own checks pass),0.0466,0,0.0098,0,0,30096,64738,2de89ff,release-1.0.rst

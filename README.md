@@ -11,12 +11,13 @@ mask partition (`vrf_mask`).
 
 ![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_routed.png)
 
-*The top after detailed routing and its routed ECO (run route-5 of the top in `runs/runs.csv`).*
+*The top after detailed routing and its routed ECO (run clean-4 of the top in `runs/runs.csv`, commit 50acbb4).*
 
 ## Targets and results
 
-Bench figures come from the testbench on RTL and on the partition netlists
-in their sign-off runs. Timing, power and drop come from the routed layouts
+The figures come from run clean-4, one `make signoff` from a clean checkout
+of commit 50acbb4, unless the Run column names another. Bench figures come
+from the testbench on RTL and on the netlists in the sign-off runs. Timing, power and drop come from the routed layouts
 with extracted parasitics. The register-file macro has a typical-only view,
 and figures that involve it are estimates.
 
@@ -24,17 +25,18 @@ and figures that involve it are estimates.
 |---|---|---|---|
 | Operand bandwidth | ≥ 460.8 Gb/s | 460.85 Gb/s (354.5 on random tags) | bench `test=workload`, every sign-off run |
 | Load-return bus latency | exactly 3 cycles | 3 | bench `test=workload` |
+| Other buses between partitions | the cycle of `doc/plan.rst`, "Partition ports" | each held at its cycle (bypass 1, load to use 11, permute to use 4, scalar 9 cycles) | bench `test=latency`, `runs/bus-latency.rst` |
 | Compare to masked op | ≤ 5 cycles, no stall | 4 | bench `test=mask` |
 | Permute, read to write | ≤ 8 cycles | 7 (6 without a bank conflict) | bench `test=permute` |
-| Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +20.8 ps, top +43.5 ps | sign-off runs, `runs/signoff.csv` |
-| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +15.0 ps, top +9.7 ps | sign-off runs |
+| Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +20.8 ps, top +46.6 ps | sign-off runs |
+| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +15.0 ps, top +9.75 ps | sign-off runs |
 | Ring clock | 5.0 ns, 2.0 ns port budgets | met at every level | sign-off runs |
-| Flat timing across levels, func and shift SS | setup and hold ≥ 0 | setup +11.0 ps, hold -3.5 ps (TNS -13.8 ps, six crossbar inputs from the slice permute outputs) | `make huaihe_vrf-flat-timing` on top route-5 |
-| Flat timing across levels, func FF | setup and hold ≥ 0 | setup +280.0 ps, hold +5.9 ps | `make huaihe_vrf-flat-timing` on top route-5 |
+| Flat timing across levels, func and shift SS | setup and hold ≥ 0 | setup +6.2 ps, hold +10.6 ps | `make huaihe_vrf-flat-timing` |
+| Flat timing across levels, func FF | setup and hold ≥ 0 | setup +281.0 ps, hold +5.9 ps | `make huaihe_vrf-flat-timing` |
 | Cells | slice 22,000, mask 10,000, top 21,000 own | 24,188, 10,191, 21,157 (synthesis) | sign-off runs |
 | SLVT share | ≤ 28% | slice 12.3%, mask 16.8%, top 10.1% of cells (final netlists) | `make vt-share` |
-| Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 (65,086 um2) | top route-5 |
-| Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top route-5 |
+| Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 (65,086 um2) | top |
+| Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top |
 | Starting utilization | 52% | slice 51.8%, mask 52.3% of the core from synthesis | floorplan check |
 | Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | mask 0.165%, slice 0.467%, top 2.27% | sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | mask 30 and 16, slice 28 and 19, top 30 and 18 | sign-off runs, `runs/mutants.rst` |
@@ -49,12 +51,14 @@ No target is set for the clock trees. The table gives `clk` at SS from
 |---|---|---|---|---|
 | `vrf_slice` | 302-365 ps | 64 ps | 25.3 ps | 59.5% |
 | `vrf_mask` | 273-319 ps | 46 ps | | 64.0% |
-| `huaihe_vrf` | 659-772 ps | 113 ps | 42.3 ps | 72.4% with partitions |
+| `huaihe_vrf` | 658-770 ps | 112 ps | 36.4 ps | 72.4% with partitions |
 
 ## Status
 
 Each level was signed off by `signoff run` on its routed GDS in both modes,
-`func` and `shift`. The figures are in `runs/signoff.csv`.
+`func` and `shift`, within one `make signoff` from a clean checkout of commit
+50acbb4 (run clean-4, `runs/top-closure.rst`). The call took three hours
+and ended with every level signed off and `make own-checks` passing.
 
 | Level | Verdict | What fails |
 |---|---|---|
@@ -62,19 +66,19 @@ Each level was signed off by `signoff run` on its routed GDS in both modes,
 | `vrf_slice` | **SIGNOFF PASS** | nothing |
 | `huaihe_vrf` | **SIGNOFF PASS** | nothing |
 
-All three levels were built from a clean checkout with `make signoff`
-(`runs/top-closure.rst`, "Route-5 from a clean checkout"). That run was not
-one uninterrupted call, and the record says where it was stopped and
-resumed. The top is route-5. It keeps the floorplan, repeater plan, spine
-bands and scripted clock tree of route-3 and adds a routed timing ECO on the
-extracted layout after detailed routing (clock-pin slew, slew, setup and
-hold), after which the whole top is routed again.
+The own checks are the four-state reset check, flat timing of both levels in
+both modes at SS and FF, scan shift through all 47 chains, the clock reports,
+the floorplan checks and the SLVT share. `signoff/pending` is empty. Release
+1.0 is commit 2de89ff, on whose checkout `signoff run --release` gave
+SIGNOFF PASS for all three levels on clean-4's databases and `make
+own-checks` passed again (`runs/release-1.0.rst`).
 
-`make own-checks` passes the four-state reset check, scan shift through all
-47 chains, the clock reports, the floorplan checks and the SLVT share. The
-one open item is flat timing across the levels (`make
-huaihe_vrf-flat-timing`), which misses hold at SS as given in the table
-above. It stands in `signoff/pending` with its figure and cause.
+Open items that do not fail a check are listed in the run records. Two
+mutants of the ring crossings (mask 109, slice 8) have neither a test nor a
+decided equivalence check (`runs/mutants.rst`). When `ld_take` and `ld_data`
+are both one cycle late, no port shows it (`runs/bus-latency.rst`). Every
+figure that rests on the register-file macro's typical-only view is an
+estimate.
 
 RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`).
 

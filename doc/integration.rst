@@ -21,9 +21,18 @@ it. The bus is registered at entry and exit. The register and wire of the
 load-store unit may take up to 450 ps to reach ``ldi_*``, and the wire and
 setup of the floating-point cluster up to 550 ps after ``ldo_*``.
 
+The ports by edge and layer, read from the routed top of clean-4 by ``make
+pin-table``:
+
+.. include:: pins_built.rst
+
 Signal routing of the cluster uses M1 to M7. M8 and M9 carry power only.
 The bump grid of the chip should give each rail a bump every 50 um, as the
-sign-off of the cluster assumes.
+sign-off of the cluster assumes. The static drop allowed on each rail is 3%
+of the supply, split as 0.5% inside each partition and 2.5% in the top
+grid. The sign-off of clean-4 read 0.467% in the slice, 0.165% in the mask
+partition and 2.27% at the top, where the top figure includes the
+partitions' own drop.
 
 Clocks and resets
 -----------------
@@ -135,6 +144,29 @@ database up to date), then ``make huaihe_vrf-flat-timing`` for the port
 slacks, then ``make handoff``. ``HANDOFF_THREADS`` sets the threads of each
 OpenROAD session (2 by default). The whole set took about five minutes on
 the clean-4 databases, and none of it is committed.
+
+Release figures
+---------------
+
+Release 1.0 (commit 2de89ff) carries the layout of clean-4. The figures
+below are from the sign-off and own checks of that run (the run record
+"Release 1.0").
+
+==========================  =============  =============  =============
+Figure                      ``vrf_slice``  ``vrf_mask``   ``huaihe_vrf``
+==========================  =============  =============  =============
+Setup slack at SS           +20.8 ps       +13.1 ps       +46.6 ps
+Hold slack                  +15.0 ps       +5.9 ps        +9.75 ps
+Power in the workload run   103.7 mW       2.0 mW         427.5 mW
+Static drop, worst rail     0.467%         0.165%         2.27%
+Placed cells                29,597         11,175         30,096
+Die                         107.1 x 90.7   44.9 x 84.2    322.7 x 201.7
+==========================  =============  =============  =============
+
+Flat timing of both levels gave setup +6.2 ps and hold +10.6 ps at SS, and
+hold +5.9 ps at FF. The power and every timing figure that involves the
+register-file macro rest on its typical-only view and are estimates. The
+top's power includes the partitions.
 
 Partition port budgets
 ----------------------

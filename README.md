@@ -114,6 +114,7 @@ targets are:
 | `make scan-shift-vrf_slice`, `-vrf_mask`, `-huaihe_vrf` | flush a pattern through every scan chain of a level's layout netlist |
 | `make handoff` | the hand-off set of every level from the final databases under `build/handoff/`, with `MANIFEST.csv` (`doc/integration.rst`, "Hand-off set"). It needs `make huaihe_vrf-flat-timing` first for the budget SDC of the partitions |
 | `make bus-plan` | the bus plan as built, read from the final database of the top into `doc/bus_plan_built.rst` |
+| `make pin-table` | the top's ports by edge and layer, read from its final database into `doc/pins_built.rst` |
 | `scripts/mutant_equiv.py` | equivalence checks of the surviving mutants against the original RTL in their cluster context (`runs/mutants.rst`) |
 | `make fourstate`, `make lint` | four-state reset simulation in Icarus, Verilator lint |
 

@@ -185,7 +185,10 @@ flat timing gave through it at SS and FF, over all instances of the
 partition and both modes. A budget is the maximum input or output delay in
 ps, and all minimum delays are 0. In ``shift`` both clocks run at 10 ns. A
 slack of "none" marks a port that no timed path crosses (the top ties
-``slice_id`` to constants).
+``slice_id`` to constants). The pipeline cycle in which each port is valid,
+relative to the op, the read or the load word, is given in the port tables
+of the plan (section "Partition ports"). The tables here give the clock
+and its period, since a budget is a share of one period.
 
 .. port budget table, rewritten by make port-budget-table RUN=<run>
 

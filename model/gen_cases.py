@@ -54,6 +54,7 @@ F_ANCHOR = 1 << 2
 F_SETTLE = 1 << 3
 F_CUT = 1 << 4
 F_FILL = 1 << 0
+F_AFTER_WRITE = 1 << 1
 F_FROM_RELEASE = 1 << 0
 
 # Registers kept for read-back
@@ -293,13 +294,16 @@ class Program:
     def measure(self, what):
         self.emit(MEASURE, 0, arg=what, note=f"measure {what}")
 
-    def core_reset(self, hold=6, fill=None):
-        """Assert rst_n for `hold` cycles; returns the release edge relative to the new sync."""
+    def core_reset(self, hold=6, fill=None, after_write=False):
+        """Assert rst_n for `hold` cycles; returns the release edge relative to the new sync.
+        With after_write, rst_n is first sampled low at the first edge after the last ring
+        write loads its control register."""
         self.flush_mff()
         uop = fill.encode() if fill is not None else 0
+        flags = (F_FILL if fill is not None else 0) | (F_AFTER_WRITE if after_write else 0)
         self.replan()
-        self.emit(CORE_RESET, 1, F_FILL if fill is not None else 0, arg=hold, payload=uop,
-                  note=f"core reset hold={hold}")
+        self.emit(CORE_RESET, 1, flags, arg=hold, payload=uop,
+                  note=f"core reset hold={hold} after_write={after_write}")
         self.time = 0
         self.planned = True
         self.sched.reset()
@@ -1315,6 +1319,23 @@ def run_core_reset(prog):
         prog.idle()
     prog.ring(1, write=1, data=0)
     prog.idle()
+
+    # A write that arms slice 0 met by a core reset at the first edge after it loads
+    # the control register, while the crossing may still carry the old word. The
+    # injection must stay disarmed after the release. The reset is short, so the copy
+    # is released before the new word can follow. Successive writes start four cycles
+    # apart, which spreads them over ten ring cycles, more than a full turn of the
+    # crossing's handshake (six to eight).
+    quiet = prog.pick(regs)
+    for step in range(12):
+        prog.idle(gap=1 + 4 * step)
+        prog.ring(2, write=1, data=1 | (rng.randrange(16) << 2) | (quiet << 6), block=False)
+        prog.core_reset(hold=3, after_write=True)
+        prog.idle()
+        other = prog.pick(regs, exclude=(quiet,))
+        prog.op(VADD, ew=rng.randrange(4), vd=prog.pick(regs, exclude=(quiet, other)), vs1=quiet, vs2=other)
+    prog.idle()
+    prog.status_reads([2, 0])
 
     prog.end()
 

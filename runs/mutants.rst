@@ -119,9 +119,8 @@ interface allows:
 - ``vrf_cdc_word.sv:53`` in the slice, ``seen`` cleared instead of following
   the request while the core is in reset. The stale word that it captures at
   the release is replaced before ``iss_ready`` rises, and the slice's control
-  copy only matters through the injection. It shows as an injection armed by
-  a ring write that meets a short core reset, and the interface leaves that
-  case undefined (see below).
+  copy only matters through the injection. A test for it was found later
+  (slice 8 below).
 
 The same mutant in the mask partition is caught by the stopped ring clock,
 but in only one of the six repetitions, when the stop falls where the other
@@ -195,7 +194,7 @@ mask 95, slice 91   stat_copy       ring copies compared once the count and the 
                                     ratio and the reset protocol
 mask 109            mask_hs_reset   the whole mask partition, with ``ring_out`` compared   undecided
                                     sixteen ring edges after the last op or reset
-slice 8             slice_seen      the slice's control crossing and injection logic,      undecided
+slice 8             slice_seen      the slice's control crossing and injection logic,      not equivalent
                                     with ring writes only while the cluster runs
 ==================  ==============  =====================================================  ===============
 
@@ -275,8 +274,8 @@ Survivors that remain
 ~~~~~~~~~~~~~~~~~~~~~
 
 Two checks ran into their 40-minute time-out without a proof or a
-counterexample, so mask 109 and slice 8 stay listed as weaknesses of the
-bench:
+counterexample. Mask 109 stays listed as a weakness of the bench, and slice
+8 is now caught by a test:
 
 - Mask 109 never resets the source side of the mask's status crossing. The
   handshake then runs through the power-up reset and comes out of it in
@@ -288,10 +287,41 @@ bench:
   only through the injection logic and the loaded flag. With a ring write
   that lands during a core reset the mutant arms an injection after it,
   which the interface leaves undefined. ``slice_seen`` excludes such writes
-  and was not decided. Working through the handshake by hand, we expect a
-  narrow window in which the mutant also differs for a defined case: a ring
-  write that reaches the slice on an edge at which the source starts a
-  transfer, followed within about one ``clk`` cycle by a core reset. This has
-  not been tried in simulation.
+  and was not decided. The window that we expected from the handshake does
+  occur in simulation, and in a case that the interface defines. A ring
+  write loads the slice's control register at ring edge *E*, the source
+  starts a transfer of the old word at the same edge, and ``rst_n`` is
+  sampled low first at the next ``clk`` edge. The original follows the
+  request through the reset, so its first load after the release is the new
+  word, which only sets the injection's reference. The mutant clears
+  ``seen``, captures the old word at the release and arms an injection when
+  the new word follows. In a trial with six-cycle resets, *E* was at
+  8558.870 ns and the reset was sampled at 8559.620 ns. At the release the
+  mutant loaded the old word 9645 and the original nothing, and 1679 then
+  armed the mutant only.
+
+  ``core_reset`` now ends with twelve such writes to slice 0, each met by a
+  three-cycle core reset, and reads the tag's register once ``iss_ready``
+  is back. A core reset flagged ``after_write`` makes the bench sample
+  ``rst_n`` low first at the first edge after the edge at which the last
+  ring write loads its register, and successive writes start four cycles
+  apart, over ten ring cycles. We ran the bench in a Verilator build of our
+  own with a copy of the RTL in which every slice's ring node has the
+  mutated crossing. The unmutated RTL passed all twelve runs, and the mutant
+  failed ``core_reset`` in three repetitions (cycles 7404, 7965 and 8423,
+  ``cmp_retry`` 1 where 0 was expected). The partition's run of lock,
+  design, bench, coverage and mutants then passed, and it caught slice 8 in
+  ``core_reset`` with errors at cycles 7395, 7956 and 8414. Slice 9 and
+  slice 91 were the only survivors of that run.
+
+  ``scripts/mutant_equiv.py slice_seen --timeout 4500`` then gave NOT
+  EQUIVALENT after 10 minutes, with a counterexample of 191 steps, in
+  agreement with the test. The first attempt had stopped at its 40-minute
+  limit. We did not find out why the second one finished so much sooner.
+
+  With a one-cycle core reset in place of three, the unmutated RTL failed
+  this part of ``core_reset``. We did not find out why. It may be a
+  weakness of the design under a one-cycle reset, which the interface
+  allows, or a case that the bench judges wrongly, and it stays open.
 
 The design was not changed.

@@ -94,8 +94,9 @@ Known weaknesses
 
 These are not checks that fail, and are listed in the run records:
 
-- Mask 109 and slice 8, two mutants of the ring crossings, have no test, and
-  their equivalence checks were not decided within 40 minutes
+- Mask 109 and slice 8, two mutants of the ring crossings, had no test at
+  the release, and their equivalence checks were not decided within 40
+  minutes. A later commit added a ``core_reset`` test that catches slice 8
   (``runs/mutants.rst``).
 - ``ld_take`` and ``ld_data`` both one cycle late show at no port
   (``runs/bus-latency.rst``).

@@ -38,6 +38,7 @@ module huaihe_vrf_tb;
     localparam int F_ANCHOR = 2;
     localparam int F_SETTLE = 3;
     localparam int F_CUT = 4;
+    localparam int F_AFTER_WRITE = 1;
     localparam int F_FROM_RELEASE = 0;
     localparam int HISTORY = 16;
 
@@ -493,6 +494,8 @@ module huaihe_vrf_tb;
     int ring_reset_requests;
     int ring_reset_hold;
     int ring_resets_done;
+    longint write_land_cycle = -1;
+    realtime write_land_time = -1.0;
 
     function automatic bit ring_idle();
         return ring_queue_head == ring_queue_tail && ring_done == ring_sent && ring_reset_requests == ring_resets_done;
@@ -1101,6 +1104,7 @@ module huaihe_vrf_tb;
                     ring_queue_anchor[ring_queue_tail % 64] = int'(command[23:16]);
                     ring_queue_seq[ring_queue_tail % 64] = ring_reset_requests;
                     ring_queue_tail++;
+                    write_land_time = -1.0;
                     ring_queued = 1'b1;
                 end
                 if (flags[F_BLOCK] && ring_done < ring_queue_tail) begin
@@ -1135,6 +1139,11 @@ module huaihe_vrf_tb;
             end
             CMD_CORE_RESET: begin
                 if (now < due) begin
+                    return 1'b0;
+                end
+                // Sampled low first at the first edge after the last ring write has
+                // loaded its control register, so that the slice's copy may not have it yet.
+                if (flags[F_AFTER_WRITE] && (write_land_time < 0.0 || $realtime + period_ns / 2.0 <= write_land_time)) begin
                     return 1'b0;
                 end
                 reset_j = now;
@@ -1267,6 +1276,11 @@ module huaihe_vrf_tb;
         ring_step(ring_cycle + 1);
     end
 
+    // Nibble 7 of a packet sent in ring cycle s is at node n's input in cycle s + 7 + ring_position(n).
+    function automatic int ring_position(input int node);
+        return node == 4 ? 5 : node == 5 ? 4 : node;
+    endfunction
+
     function automatic logic [15:0] defined_bits(input int node);
         return node == 0 ? 16'h000F : node == 1 ? 16'h0001 : 16'h1FFF;
     endfunction
@@ -1318,6 +1332,8 @@ module huaihe_vrf_tb;
         end
         if (served && write && !status_reg && !cut) begin
             control[node] = (data & defined_bits(node)) | {~control[node][15], 15'd0};
+            write_land_cycle = now + 7 + ring_position(node);
+            write_land_time = -1.0;
         end
         packet_in[0] = {1'b1, 3'(node)};
         packet_in[1] = {1'b0, 1'b0, status_reg, write};
@@ -1347,6 +1363,11 @@ module huaihe_vrf_tb;
         value = {1'b0, r[2:0]};
         expected = value;
         mask = 4'hF;
+
+        // time of the edge at which the last write loads its register
+        if (now == write_land_cycle) begin
+            write_land_time = $realtime + 2.5;
+        end
 
         // Resets
         if (ring_in_reset && now >= ring_reset_until) begin

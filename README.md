@@ -73,9 +73,11 @@ the floorplan checks and the SLVT share. `signoff/pending` is empty. Release
 SIGNOFF PASS for all three levels on clean-4's databases and `make
 own-checks` passed again (`runs/release-1.0.rst`).
 
-Open items that do not fail a check are listed in the run records. Two
-mutants of the ring crossings (mask 109, slice 8) have neither a test nor a
-decided equivalence check (`runs/mutants.rst`). When `ld_take` and `ld_data`
+Open items that do not fail a check are listed in the run records. One
+mutant of the mask's status crossing (mask 109) has neither a test nor a
+decided equivalence check, and a one-cycle core reset made the unmutated
+RTL fail a variant of the `core_reset` run for reasons not yet found
+(`runs/mutants.rst`). When `ld_take` and `ld_data`
 are both one cycle late, no port shows it (`runs/bus-latency.rst`). Every
 figure that rests on the register-file macro's typical-only view is an
 estimate.

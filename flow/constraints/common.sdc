@@ -1,7 +1,6 @@
-# Shared by every level and mode, in ps and fF. A mode file sources it after
-# making its clocks and setting scan_en.
+# Shared by all levels and modes, in ps and fF
 
-# margins
+# margins, on the clocks that the mode file has made
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -17,17 +16,14 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # clk and ring_clk crossings
-#
-# The two clocks are asynchronous and meet only in the toggle handshakes,
-# where the destination samples the held word two synchronizer stages after
-# the request. Bounding every crossing wire to one core cycle keeps the word
-# settled before the request that samples it.
 
-# Core to ring crossings: one core cycle, whatever the clock latencies.
+# Core to ring bounded to one core cycle, because the held word must settle
+# before the synchronized request samples it.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-# Ring to core crossings: one core cycle, whatever the clock latencies.
+# Ring to core bounded to one core cycle, because the held word must settle
+# before the synchronized request samples it.
 set_max_delay 1111 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Core to ring crossings: the clocks have no phase relation, so no hold check.
+# No hold check from core to ring, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-# Ring to core crossings: the clocks have no phase relation, so no hold check.
+# No hold check from ring to core, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

@@ -28,9 +28,10 @@ set_input_delay {*}$ring -min 0 [get_ports ring_in*]
 set_output_delay {*}$ring -max 2000 [get_ports ring_out*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out*]
 
-# Scan chains: the top has 0 to 7, the mask partition 8 to 14 and the slices
-# 15 to 46, eight each. The last chain of each level holds its ring-clock
-# registers. The mode files give the budgets.
+# scan chains
+#
+# The top has chains 0 to 7, the mask partition 8 to 14 and the slices 15 to
+# 46, eight each. The last chain of each level holds its ring_clk registers.
 set ring_chains {7 14 22 30 38 46}
 set core_scan_in {}
 set core_scan_out {}
@@ -47,15 +48,14 @@ for {set chain 0} {$chain < 47} {incr chain} {
 }
 
 # resets
-#
-# Both resets are asynchronous at the pins and each feeds only its own
-# two-flop synchronizer. A bound of one core cycle keeps their wires short.
 
-# rst_n goes straight into its synchronizer: a bound on the wire only.
+# rst_n feeds only a two-flop synchronizer. The wire is bounded to one core
+# cycle to keep it short.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
-# rst_n has no phase relation to clk, so no hold check.
+# No hold check on rst_n, because it is asynchronous to clk.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n goes straight into its synchronizer: a bound on the wire only.
+# ring_rst_n feeds only a two-flop synchronizer. The wire is bounded to one
+# core cycle to keep it short.
 set_max_delay 1111 -ignore_clock_latency -from [get_ports ring_rst_n]
-# ring_rst_n has no phase relation to ring_clk, so no hold check.
+# No hold check on ring_rst_n, because it is asynchronous to ring_clk.
 set_false_path -hold -from [get_ports ring_rst_n]

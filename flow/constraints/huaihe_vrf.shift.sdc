@@ -3,7 +3,7 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Shift mode: every scan register takes its scan input.
+# scan_en held high in shift mode
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/constraints/common.sdc

@@ -5,19 +5,19 @@ create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 source flow/constraints/common.sdc
 
-# Repair splits every net of more than 24 loads. Without a limit the scan
-# enable tree kept leaves of 75 flops, whose routed slew passed 320 ps.
+# Repair splits nets of more than 24 loads, because the scan enable tree
+# otherwise keeps large leaves with a high routed slew.
 set_max_fanout 24 [current_design]
 
 source flow/constraints/vrf_mask.ports.sdc
 
 # scan
 #
-# Unlike the sign-off modes, scan_en is left free, so the flow times every
-# shift path beside the functional ones and repairs its hold. Shift paths
-# then have the functional period for setup, which costs nothing on a hop
-# from one flop to the next. The scan ports get the budget of a port to the
-# west strip, because the shift budget is longer than this period.
+# scan_en is left free, unlike in the sign-off modes, and the flow times the
+# shift paths beside the functional ones and repairs their hold. Shift paths
+# then get the functional period for setup, which a hop from one flop to the
+# next meets easily. The scan ports get the budget of a port to the west
+# strip, because the shift budget is longer than this period.
 set_input_delay {*}$core -max $near [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]

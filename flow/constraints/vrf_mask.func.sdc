@@ -3,7 +3,7 @@
 create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
-# Functional mode: scan shift is off, so every register takes its D input.
+# scan_en held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common.sdc
@@ -12,9 +12,9 @@ source flow/constraints/vrf_mask.ports.sdc
 
 # scan ports, chain 6 on ring_clk
 #
-# The scan flops' Liberty checks SI whatever SE holds, so the scan inputs are
-# timed in this mode too, and each scan output still follows the last flop of
-# its chain. Both get the budget of a port to the west strip.
+# The scan flop Liberty checks SI whatever SE holds, and a scan output
+# still follows the last flop of its chain. Both are timed in this mode with
+# the budget of a port to the west strip.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay {*}$core -max $near $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in

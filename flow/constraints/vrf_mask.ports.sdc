@@ -4,15 +4,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Every port meets a register in the top or in a slice within one cycle, so
-# a budget is the part of the 1111 ps cycle spent outside the partition. The
-# west strip lies beside it (a register and a short route, 300 ps). Byte
-# enables and compare bits cross a wire cycle to or from a slice, whose
-# register sits at its pin, over the whole channel (800 ps, which leaves
-# 281 ps inside). The ring gives each of two neighbouring nodes 2000 ps of
-# its 5000 ps cycle and the route between them the rest.
+# Budgets, the part of the cycle spent outside the partition
+#
+# The west strip lies beside the partition, a register and a short route.
 set near 300
+# Slice ports cross the whole channel in a wire cycle, leaving 281 ps inside.
 set channel 800
+# The ring gives each of two neighbouring nodes 2000 ps of its 5000 ps cycle.
 set ring_budget 3000
 
 # scheduler and reset tree from the west strip

@@ -3,12 +3,12 @@
 create_clock -name clk -period 1111 [get_ports clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
-# Functional mode: scan shift is off, so every register takes its D input.
+# scan_en held low in functional mode
 set_case_analysis 0 [get_ports scan_en]
 
 source flow/constraints/common.sdc
 
-# The register-file macro has a typical view only, so it takes a 10% derate.
+# 10% derate on the register-file macro, because it has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
@@ -16,9 +16,9 @@ source flow/constraints/vrf_slice.ports.sdc
 
 # scan ports, chain 7 on ring_clk
 #
-# The scan flops' Liberty checks SI whatever SE holds, so the scan inputs are
-# timed in this mode too, and each scan output still follows the last flop of
-# its chain. Both get the budget of a control port to the west strip.
+# The scan flop Liberty checks SI whatever SE holds, and a scan output
+# still follows the last flop of its chain. Both are timed in this mode with
+# the budget of a control port to the west strip.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set_input_delay {*}$core -max $far $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in

@@ -4,19 +4,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Every port meets a register in the top or in the mask partition within one
-# cycle, so a budget is the part of the 1111 ps cycle spent outside the
-# slice. A control port comes from a register in the west strip over about
-# 250 um of channel (550 ps). Permute operands and results, load taps and
-# the parity flag cross a wire cycle to or from the die centre over about
-# 100 um of spine (650 ps). Byte enables and compare bits cross a wire cycle
-# to or from the mask partition, whose register sits at its pin, over the
-# whole channel (800 ps, which leaves 281 ps inside). The ring gives each of
-# two neighbouring nodes 2000 ps of its 5000 ps cycle and the route between
-# them the rest.
+# Budgets, the part of the cycle spent outside the slice
+#
+# A control port comes from a west strip register over about 250 um of channel.
 set far 550
+# Permute, load and parity ports cross about 100 um of spine in a wire cycle.
 set spine 650
+# Mask ports cross the whole channel in a wire cycle, leaving 281 ps inside.
 set channel 800
+# The ring gives each of two neighbouring nodes 2000 ps of its 5000 ps cycle.
 set ring_budget 3000
 
 # scheduler, reset tree and read commands from the west strip
@@ -46,7 +42,7 @@ set_input_delay {*}$core -min 0 [get_ports be*]
 set_output_delay {*}$core -max $channel [get_ports cmp_bits*]
 set_output_delay {*}$core -min 0 [get_ports cmp_bits*]
 
-# configuration ring; only the ring node reads the slice number
+# configuration ring and slice number, read by the ring node
 set ring_inputs [get_ports {ring_in* ring_rst_n ring_hs_rst_n slice_id*}]
 set_input_delay {*}$ring -max $ring_budget $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs

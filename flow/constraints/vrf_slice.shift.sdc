@@ -3,12 +3,12 @@
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Shift mode: every scan register takes its scan input.
+# scan_en held high in shift mode
 set_case_analysis 1 [get_ports scan_en]
 
 source flow/constraints/common.sdc
 
-# The register-file macro has a typical view only, so it takes a 10% derate.
+# 10% derate on the register-file macro, because it has a typical view only
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 

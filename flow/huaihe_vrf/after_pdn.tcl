@@ -1,13 +1,4 @@
-# Fewer M7 straps over the spine, after the power grid is built
-#
-# Every M7 strap stands on a column of stacked vias from the M2 rails,
-# which blocks M3 and M5 beneath it as well. Over the spine that cost a
-# fifth of the vertical tracks, where the load-return bus and the
-# crossbar's inputs need all of them (global routing overflowed there by
-# about a tenth). The spine's cells draw little current, so only every
-# third strap pair stays there, with its vias. Their worst drop then rises
-# from 6 to 11 mV, still below the slices'. The slices and the west column
-# keep the full grid.
+# Fewer M7 straps over the spine
 
 source $::env(TOP_PLAN_TCL)
 
@@ -35,6 +26,10 @@ if {[llength $straps] < 6} {
     error "after_pdn: only [llength $straps] M7 straps over the spine"
 }
 
+# Only every third strap pair stays over the spine. Each M7 strap stands on
+# a via column that blocks M3 and M5 as well, and the load-return bus and
+# crossbar inputs need those tracks. The spine cells draw little current,
+# and the slices and the west column keep the full grid.
 set removed {}
 for {set index 0} {$index < [llength $straps]} {incr index} {
     if {($index / 2) % 3 == 0} {
@@ -43,8 +38,8 @@ for {set index 0} {$index < [llength $straps]} {incr index} {
     lappend removed [lindex $straps $index 1]
 }
 
-# Each removed strap goes with every shape of its column: the vias down to
-# M2 and up to M8, and the landing pads between them.
+# Removed straps take their via columns down to M2 and up to M8, with the
+# landing pads between them.
 set columns [lmap box $removed {list [$box xMin] [$box xMax] [$box yMin] [$box yMax]}]
 set shapes 0
 foreach name {VDD VSS} {

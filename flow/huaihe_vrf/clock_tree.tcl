@@ -1,4 +1,4 @@
-# Core clock tree of the top: trunk, branches and their balance
+# Core clock tree of the top
 
 namespace eval clock_tree {
     variable trunk_cell BUFx12_ASAP7_75t_L
@@ -27,7 +27,6 @@ proc clock_tree::distance {from to} {
     return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
 }
 
-# Mean of one coordinate of a list of {pin x y}
 proc clock_tree::centroid {sinks index} {
     return [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink $index}]] / [llength $sinks]}]
 }
@@ -37,8 +36,7 @@ proc clock_tree::module {name} {
     return $first
 }
 
-# The nearest point on a placement row, so that no buffer starts inside a
-# partition or a strip without rows
+# Nearest point on a placement row
 proc clock_tree::on_row {x y} {
     set best {}
     set distance 1e9
@@ -55,7 +53,7 @@ proc clock_tree::on_row {x y} {
     return $best
 }
 
-# Points every step um along a polyline, its end included
+# Points along a route
 proc clock_tree::along {points step} {
     set result {}
     set carried 0.0
@@ -77,8 +75,7 @@ proc clock_tree::along {points step} {
     return $result
 }
 
-# One buffer after the driver of net, taking the given loads or all of
-# them. Returns the buffer and its output net.
+# Buffer after a driver
 proc clock_tree::buffer {net cell point name {loads {}}} {
     lassign [on_row {*}$point] x y
     set args [list -net $net -buffer_cell $cell -location [list $x $y] \
@@ -174,8 +171,8 @@ proc clock_tree::build {clock_port} {
     }
     set route [list [list $strip_x $port_y] [list $strip_x $pass_y] [list $gap_x $pass_y] \
         [list $gap_x $channel_y] $hub]
-    # The trunk's last buffer stops short of the hub, where the branches'
-    # first buffers stand.
+    # The last trunk buffer stops short of the hub, where the first branch
+    # buffers stand.
     set points [concat [list [lindex $route 0]] [lrange [along $route $step] 0 end-1]]
     lassign [chain $root $points $trunk_cell clk_trunk] trunk hub_net
     puts [format "clock_tree: trunk of %d buffers from (%.1f, %.1f) to the hub" [llength $trunk] $port_x $port_y]
@@ -224,12 +221,13 @@ proc clock_tree::build {clock_port} {
         }
         dict lappend groups $group [list [$iterm getName] $x $y]
     }
-    # Branches that several groups share, so that few nets and buffers
-    # crowd the channel's west mouth and the hub (global routing overflowed
-    # at both with a branch for each group). The groups west of the slices
-    # share one as far as the west slices' pins, the spine's groups one to
-    # the north and one to the south of the hub. The mask partition keeps
-    # its own, as the latest of all.
+    # Shared branches
+    #
+    # Groups share branches to keep nets and buffers out of the west mouth of
+    # the channel and the hub, where global routing overflows. The west groups
+    # share one up to the west slice pins, and the spine groups share one
+    # north and one south of the hub. The mask partition is the latest sink
+    # and keeps a branch to itself.
     set west_limit [expr {($west_edge + $west_inner) / 2}]
     set west_x $gap_x
     dict for {group sinks} $groups {
@@ -290,8 +288,7 @@ proc clock_tree::build {clock_port} {
         if {[string match slices_* $group]} {
             set route [concat $start [list [list $sx $channel_y]]]
         } elseif {$sx < $mx0 && $sy > $my0 - 1.0 && $sy < $my1 + 1.0} {
-            # The west column lies behind the mask partition: round its
-            # nearer corner.
+            # West column behind the mask partition, round its nearer corner
             set corner_y [expr {abs($sy - $my1) < abs($sy - $my0) ? $my1 + 3.0 : $my0 - 3.0}]
             set route [concat $start [list [list $gap_x [lindex $start 0 1]] [list $gap_x $corner_y] \
                 [list $sx $corner_y] [list $sx $sy]]]
@@ -304,8 +301,8 @@ proc clock_tree::build {clock_port} {
         if {[llength $points] > 1 && [distance {*}[lrange $points end-1 end]] < 5.0} {
             set points [lreplace $points end-1 end-1]
         }
-        # The builder skips a net that one of its own buffers drives
-        # (CTS-0105), so the taps are a size that it does not use.
+        # Taps use a size the builder does not use, because it skips a net
+        # that one of its own buffers drives (CTS-0105).
         lassign [chain $source $points $branch_cell clk_$group $pins $tap_cell] insts tap
         dict set branches $group [dict create pins $pins buffers $insts tap $tap tap_buffer [lindex $insts end]]
         if {[llength $pins] > 2} {
@@ -315,11 +312,12 @@ proc clock_tree::build {clock_port} {
             $group [llength $pins] [llength $insts] {*}[lindex $points end]]
     }
 
-    # The gated nets get trees of their own. A gate whose registers lie on
-    # both sides of the channel, the middle station's, drives a chain to
-    # each side that ends in a tap, and each side is balanced as a branch.
-    # The builder's one tree below that gate spread the station's flops
-    # over 500 to 1,388 ps.
+    # Gated nets
+    #
+    # The middle station gate has registers on both sides of the channel. It
+    # drives a chain to each side that ends in a tap, and each side is
+    # balanced as a branch, because one builder tree below it leaves a wide
+    # spread of latencies.
     set leaf_nets {}
     foreach gated_net $gated_nets {
         set net [$block findNet $gated_net]
@@ -352,9 +350,7 @@ proc clock_tree::build {clock_port} {
     return [concat $tap_nets $leaf_nets]
 }
 
-# Clock pins of the registers and partitions below a net, through buffers
-# and clock gates. The builder's dummy loads drive nothing and count for
-# nothing.
+# Clock sinks below a net, without the builder's dummy loads
 proc clock_tree::sinks {net_name} {
     set block [ord::get_db_block]
     set found {}
@@ -384,8 +380,7 @@ proc clock_tree::sinks {net_name} {
     return $found
 }
 
-# Internal insertion delay of a partition's clock pin at the slow corner,
-# midway between its Liberty view's shortest and longest tree path
+# Partition insertion delay at SS, midway between shortest and longest path
 proc clock_tree::internal {master port} {
     foreach path $::env(SLOW_LIB_FILES) {
         if {[file extension $path] eq ".gz" || ![file isfile $path]} {
@@ -415,7 +410,6 @@ proc clock_tree::internal {master port} {
     error "clock_tree: no slow Liberty view of $master"
 }
 
-# Late arrival of the rising clock at a pin, in seconds
 proc clock_tree::arrival {pin_name} {
     set pin [sta::find_pin $pin_name]
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
@@ -431,7 +425,7 @@ proc clock_tree::arrival {pin_name} {
     return $time
 }
 
-# Mean latency of every branch, partitions' internal delay included
+# Branch latencies with partition insertion delay
 proc clock_tree::latencies {} {
     variable branches
     sta::find_timing
@@ -452,9 +446,10 @@ proc clock_tree::report {title} {
     }
 }
 
-# Pad every branch up to the latest one with buffers just ahead of its
-# tap buffer, where each drives only the next. The first pad of a branch
-# measures what one is worth there.
+# Branch balance
+#
+# Pads go just ahead of the tap buffer of each branch. The first pad of a
+# branch measures the delay that one pad adds there.
 proc clock_tree::balance {tolerance} {
     variable branches
     variable pad_cell
@@ -482,8 +477,8 @@ proc clock_tree::balance {tolerance} {
             set tap_buffer [$block findInst [dict get $branches $group tap_buffer]]
             set input [[[$tap_buffer findITerm A] getNet] getName]
             set location [lmap value [$tap_buffer getLocation] {um $value}]
-            # The pad takes the tap alone, since the net ahead of a tap may
-            # feed another branch too, as a split gate's output does.
+            # The pad takes the tap alone, because the net ahead of a tap can
+            # also feed another branch (as the output of a split gate does).
             for {set index 0} {$index < $count} {incr index} {
                 set tap_pin [[$tap_buffer findITerm A] getName]
                 set input [[[$tap_buffer findITerm A] getNet] getName]
@@ -497,7 +492,7 @@ proc clock_tree::balance {tolerance} {
         if {!$changed} {
             break
         }
-        # Legal places first, since stacked pads spread out.
+        # Legalize stacked pads
         detailed_placement
         estimate_parasitics -placement
         set figures [latencies]
@@ -512,8 +507,9 @@ proc clock_tree::balance {tolerance} {
     puts [format "clock_tree: %d pad buffers, target %.1f ps" $added [expr {$target * 1e12}]]
 }
 
-# Registers that a port reaches or that reach a port through logic alone.
-# The clocks and scan_en, which both modes hold constant, are left out.
+# Registers on port paths
+#
+# The clocks and scan_en are left out because both modes hold them constant.
 proc clock_tree::port_registers {} {
     set block [ord::get_db_block]
     set found [dict create]
@@ -588,8 +584,7 @@ proc clock_tree::port_registers {} {
     return [dict keys $found]
 }
 
-# Latency of the rising clock at a register pin for each corner, midway
-# between its early and late arrival
+# Register latency per corner
 proc clock_tree::corner_latencies {pin clock} {
     set times {}
     set vertex [lindex [$pin vertices] 0]
@@ -608,8 +603,10 @@ proc clock_tree::corner_latencies {pin clock} {
     }]
 }
 
-# Spread of the registers on port paths about the mean of every register
-# of the clock at each corner, as the port budgets count from that mean
+# Port register skew
+#
+# Measured about the mean latency of all registers of the clock, because the
+# port budgets count from that mean.
 proc clock_tree::port_skew {clock limit} {
     sta::find_timing
     set registers {}
@@ -651,8 +648,7 @@ proc clock_tree::port_skew {clock limit} {
     return $result
 }
 
-# A buffer beside the partitions' pins of a builder's tree, one for the
-# pins of each net, so that the long wire ends in a buffer's input
+# Buffers at the partition clock pins
 proc clock_tree::pin_buffers {clock cell} {
     set block [ord::get_db_block]
     set groups [dict create]

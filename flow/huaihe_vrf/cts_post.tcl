@@ -1,10 +1,9 @@
-# After the clock tree: balance, constraints again, setup and hold repair
+# After the clock tree
 
 unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
 
-# The builder's tree for ring_clk reaches the partitions' pins over long
-# wires (150 ps of slew at TT), which their views' internal delay does not
-# allow for.
+# Buffers at the partition pins of ring_clk, because the builder tree
+# reaches them over long wires with a slew that the views do not allow for.
 foreach clock [all_clocks] {
     if {[get_name $clock] ne "clk"} {
         clock_tree::pin_buffers [get_name $clock] BUFx4_ASAP7_75t_L
@@ -13,17 +12,17 @@ foreach clock [all_clocks] {
 
 # branch balance
 #
-# Every branch of clk is padded up to the latest one, which is a
-# partition's clock pin with the partition's own insertion delay added.
+# The latest branch is a partition clock pin with the partition insertion
+# delay added.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_tree::report built
 clock_tree::balance 12e-12
 clock_tree::report balanced
 
-# The port budgets count from the mean clock arrival, which the tree now
-# gives, so the constraints are read again. The flow has unset SDC_FILE by
-# now, so the path comes under a name of its own.
+# Constraints again, because the port budgets count from the mean clock
+# arrival of the built tree. The flow has unset SDC_FILE by now, and
+# TOP_SDC carries the path.
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
@@ -42,11 +41,10 @@ report_worst_slack -max
 
 # hold repair
 #
-# Every input port needs some 50 ps of hold at the fast corner: the 5%
-# derates on the clock paths to the budgets' reference register and to the
-# capturing one, with no reconvergence credit between the two. Hold repair
-# alone may use the kit's delay cells, which the platform's list bars, and
-# they are barred again after it.
+# Each input port needs some 50 ps of hold at the fast corner, because of
+# the 5% derates on the clock paths to the reference register of the budgets
+# and to the capturing one, without reconvergence credit. Only hold repair
+# may use the delay cells.
 set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}]
 set before [llength [get_cells -quiet -filter "ref_name =~ HB*" *]]
 unset_dont_use $delay_cells
@@ -58,8 +56,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# The estimate's parasitics let the clock report judge the tree before
-# routing.
+# Estimated parasitics for the clock report
 estimate_parasitics -placement -spef_file $::env(RESULTS_DIR)/4_cts.estimate.spef
 report_worst_slack -max
 report_worst_slack -min

@@ -1,10 +1,4 @@
-# Detailed routing of a routed ECO (timing_eco.tcl), in a session of its own
-#
-# The router does not keep the wires it finds: on the first ECO it routed
-# every net again over them and its first iteration ended at 1.45 million
-# violations. So every signal net loses its wires and the router routes the
-# whole top again along the guides of the ECO's global routing. Then the fill
-# cells go back and the extracted layout is timed again.
+# Detailed routing of the timing ECO, in a session of its own
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_INPUT)] 5_1_grt.sdc
@@ -16,6 +10,8 @@ if { ![grt::have_routes] } {
   error "eco_route: $::env(ECO_INPUT) has no global routes"
 }
 
+# Signal wires cleared, because the detailed router does not keep existing
+# wires and routes over them. The top is routed again along the ECO guides.
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {
@@ -33,10 +29,8 @@ check_placement -verbose
 
 orfs_write_db $::env(ECO_OUTPUT)
 
-# Extraction changes the wires it reads: a database written after it had
-# 28,748 violations in a 20 x 40 um window where the router had left none.
-# So it runs only once the database is written, as in the flow's final
-# report.
+# Extraction runs only after the database is written, as in the final
+# report of the flow, because it changes the wires that it reads.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_5_eco_routed.spef

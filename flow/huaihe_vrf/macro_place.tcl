@@ -12,12 +12,14 @@ proc to_dbu { microns } {
   return [expr { round($microns * [[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
 
-# The shift, in dbu and at most a track either way, that puts the most of a
-# partition's pins on the top's tracks: y for pins on horizontal layers, x
-# for vertical ones. place_macro snaps the pins itself, but it gives up on
-# a slice mirrored about x (MX, R180). Its M4 and M6 tracks start 12 and
-# 16 nm above its edge, so mirrored, only one of the two layers can land
-# on the top's tracks. The other keeps its pins 8 nm off them.
+# Pin track shift
+#
+# The shift puts the most partition pins on the top tracks. It is at most
+# a track either way, in y for pins on horizontal layers and in x for
+# vertical ones. place_macro snaps pins itself but
+# gives up on a slice mirrored about x (MX, R180). The slice M4 and M6
+# tracks start 12 and 16 nm above its edge, and when mirrored only one of
+# the two layers can land on the top tracks.
 proc track_shift { inst orient x y axis } {
   set block [ord::get_db_block]
   set master [$inst getMaster]
@@ -101,8 +103,8 @@ foreach name [array names ::plan_partition] {
   }
 }
 
-# The spine and the channel lie between the partitions as placed, since
-# placement moves each by up to a track.
+# Spine and channel between the partitions as placed, because placement
+# moves each partition by up to a track
 proc edge { name side } {
   set box [[[ord::get_db_block] findInst $name] getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -115,11 +117,12 @@ set spine_x1 [expr { min([edge u_slice1 xMin], [edge u_slice3 xMin]) }]
 set channel_y0 [expr { max([edge u_slice2 yMax], [edge u_slice3 yMax]) }]
 set channel_y1 [expr { min([edge u_slice0 yMin], [edge u_slice1 yMin]) }]
 
-# Placement regions. Every cell placed here belongs to one: the stations
-# and the crossbar in the spine, the rest of the top in the west column. No
-# region covers a channel, so global placement leaves the channels to
-# routing and to the repeaters that later steps add. Blockages would serve
-# as well, but the global placer counts every blockage against each region.
+# Placement regions
+#
+# The stations and the crossbar go in the spine and the rest of the top in
+# the west column. No region covers a channel, which stays free for routing
+# and the repeaters. Blockages are not used because the global placer counts
+# each blockage against each region.
 proc region_cells { prefixes } {
   set members {}
   set area 0.0
@@ -148,7 +151,7 @@ proc region_cells { prefixes } {
   return [list $members $area]
 }
 
-# Region edges fall on the site and row grid, so no row straddles one.
+# Region edges on the site and row grid
 proc make_region { name members box } {
   lassign $box x0 y0 x1 y1
   set x0 [expr { ceil($x0 / $::site_width) * $::site_width }]
@@ -166,12 +169,12 @@ proc make_region { name members box } {
   puts [format "region %-12s %5d cells in (%.3f %.3f) (%.3f %.3f)" $name [llength $members] $x0 $y0 $x1 $y1]
 }
 
-# Ports are buffered after global placement, at their pins, so the regions
-# stop short of the edges that carry ports and leave a band of rows there.
+# Port buffers are placed at the pins after global placement. The regions
+# stop short of the port edges to leave a band of rows for them.
 set port_band 4.32
 
-# Each station region is as tall as its cells need at the spine's width
-# and a density of 0.45, since the stations are plain register rows.
+# Station regions are sized at a density of 0.45 across the spine width,
+# because the stations are plain register rows.
 set station_density 0.45
 set spine_width [expr { $spine_x1 - $spine_x0 }]
 set centre_y [expr { ($channel_y0 + $channel_y1) / 2.0 }]
@@ -184,17 +187,17 @@ lassign [region_cells u_exit] members area
 set exit_y0 [expr { $die_y1 - $port_band - $area / $station_density / $spine_width }]
 make_region bus_exit $members [list $spine_x0 $exit_y0 $spine_x1 [expr { $die_y1 - $port_band }]]
 
-# The crossbar and the middle station are split by the slice that each
-# cell serves. A cell goes to the slice whose pins its register takes data
-# from or drives, and a gate to the slice of the registers that it feeds.
-# Placed as one block, the crossbar's select logic spread over the whole
-# centre, and global routing needed some 2,100 vertical tracks across it
-# against about 1,500.
+# Split by slice
+#
+# The crossbar and the middle station are split by the slice that each cell
+# serves. A register goes with the slice pins it reads or drives, and a gate
+# with the registers it feeds. As one block, the crossbar select logic
+# spreads over the centre and needs more vertical tracks than it has.
 proc is_register { inst } {
   return [string match {SDF*} [[$inst getMaster] getName]]
 }
 
-# The slice pin that a net reaches through buffers and inverters only
+# Slice pin behind buffers and inverters
 proc slice_on_net { net direction } {
   set seen {}
   while { $net != "NULL" && [lsearch -exact $seen $net] < 0 } {
@@ -218,10 +221,9 @@ proc slice_on_net { net direction } {
   return ""
 }
 
-# Synthesis buffered the fan-out of every crossbar input to its 16 result
-# elements before anything was placed, so each buffer of a tree reached
-# all four quarters and the centre held about 2.6 vertical nets for each
-# input. The buffers go, and placement repair buffers the placed nets.
+# Synthesis buffers the fan-out of each crossbar input before placement,
+# and those trees reach all four quarters and crowd the centre. The buffers
+# are removed, and placement repair buffers the placed nets.
 set buffers {}
 foreach inst [$block getInsts] {
   if { [string match {u_xbar/*} [$inst getName]] && [string match {BUF*} [[$inst getMaster] getName]] } {
@@ -247,9 +249,8 @@ foreach inst $members {
   }
 }
 
-# Gates take the slice of the registers in their fan-out, found by walking
-# back from each register's data input; a gate that feeds two slices keeps
-# none.
+# Gates take the slice of the registers in their fan-out. A gate that
+# feeds two slices takes none.
 set in_centre [dict create]
 foreach inst $members {
   dict set in_centre $inst 1
@@ -288,8 +289,7 @@ dict for {register slice} $slice_of {
   }
 }
 
-# A buffer or an inverter goes with the cell that drives it, such as the
-# fan-out tree of a crossbar input or the inverter after a result register.
+# Buffers and inverters follow their driver
 foreach inst $members {
   if { [dict exists $slice_of $inst] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]] } {
     continue
@@ -311,13 +311,13 @@ foreach inst $members {
   }
 }
 
-# A net that leaves its quarter gets one buffer in each other quarter of
-# its own half and one buffer for the whole other half, each driving the
-# loads there. Every crossbar input then crosses the channel's line once.
-# With a buffer for each far quarter, the 576 inputs crossed it 932 times
-# in the first routed top. A control that serves every quarter, such as
-# the element width, gets a buffer in each half in the same way; left to
-# repair, its buffers formed one chain along the whole spine.
+# Quarter buffers
+#
+# A net that leaves its quarter gets one buffer in the other quarter of its
+# half and one for the whole other half. Each crossbar input then crosses
+# the channel line once. A control that serves all quarters, such as the
+# element width, gets a buffer in each half in the same way, because repair
+# alone chains its buffers along the spine.
 proc half_of { name } {
   return [expr { $name in {u_slice0 u_slice1} ? "north" : "south" }]
 }
@@ -376,13 +376,14 @@ foreach net [$block getNets] {
 }
 puts "spine centre: $fanout_buffers buffers for loads in other quarters and halves"
 
-# The middle station's lanes sit beside the slices' load taps, which lie
-# on the half of each spine edge away from the channel: the lanes of the
-# two northern slices under the exit station, those of the southern ones
-# over the entry station. The crossbar's quarters fill the spine from the
-# channel's edges to those bands, beside the permute pins. Cells that serve
-# no single slice, the clock gates and the sideband among them, join the
-# group with the least area.
+# Spine groups
+#
+# The middle station lanes sit beside the slice load taps, on the half of
+# each spine edge away from the channel. The northern lanes go under the
+# exit station and the southern ones over the entry station. The crossbar
+# quarters fill the spine between the channel and those bands, beside the
+# permute pins. Cells that serve no single slice (clock gates and sideband)
+# join the group with the least area.
 proc cell_area { inst } {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -446,10 +447,9 @@ foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
   make_region "centre_[string range $name 2 end]" $cells [list $x0 $y0 $x1 $y1]
 }
 
-# The spine keeps no rows where it crosses the channel. The crossbar's
-# gates that serve several quarters were pulled to the quarters' common
-# corner there, and 915 of the router's 1,282 violations lay in that
-# corner. It carries the channel's and the crossbar's wires across.
+# The spine keeps no rows where it crosses the channel, because crossbar
+# gates that serve several quarters crowd into that corner and leave it
+# unroutable. It carries the channel and crossbar wires across.
 set cut 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -478,12 +478,13 @@ foreach row [$block getRows] {
 }
 puts "spine: $cut rows cut where it crosses the channel"
 
-# Command copies with slack to spare in DA sit in the channel beside the
-# pins they drive, one group for the two slices west of the spine and one
-# for the two east of it. A single copy of their inputs then crosses the
-# channel's mouth in DA, in place of four copies of their outputs in RA.
-# The read commands and the op's start, whose inputs settle within 45 ps of
-# the DA edge, stay in the west column (doc/plan.rst, Scheduler).
+# Command copies in the channel
+#
+# Copies with slack in DA sit beside the pins they drive, one group for the
+# west slices and one for the east. One copy of their inputs then crosses
+# the channel mouth in DA, in place of four copies of their outputs in RA.
+# The read commands and the op start settle within 45 ps of the DA edge and
+# stay in the west column.
 set channel_rows $::env(MACRO_ROWS_HALO_Y)
 set late_copies {^u_sched\.(opr_hit|opr_bank|ex_imm|ex_op|ex_vd|ex_ew|ld_take|ld_wr|ld_vd)\[}
 set near {}
@@ -532,8 +533,8 @@ set rows_y1 [expr { $channel_y1 - $channel_rows }]
 make_region commands_west $near [list [expr { [edge u_slice0 xMin] + 12.0 }] $rows_y0 [expr { $spine_x0 - 1.0 }] $rows_y1]
 make_region commands_east $far [list [expr { $spine_x1 + 1.0 }] $rows_y0 [expr { [edge u_slice1 xMax] - 1.0 }] $rows_y1]
 
-# The global placer sees a partition inside a region only when the partition
-# belongs to the region's group, so u_mask joins the west column's.
+# u_mask joins the west column group, because the global placer sees a
+# partition inside a region only when it belongs to that group.
 lassign [region_cells {}] members area
 lappend members [$block findInst u_mask]
 make_region west_column $members [list [expr { $die_x0 + $port_band }] $die_y0 [edge u_mask xMax] $die_y1]

@@ -33,9 +33,8 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Slices bring their grid up to M6 straps. Sign-off draws a slice's whole
 # current at the centre of those straps, so M7 runs dense over the slice
 # with a VDD and a VSS strap 0.308 um either side of its centre line. The
-# straps span the slice's core symmetrically, so that line is the slice's
-# own centre in every orientation. The top's routing used no more than a
-# few micrometres of M7 over the slices.
+# straps span the slice core symmetrically, and that line is the slice
+# centre in each orientation.
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set slice_width [expr {[[[ord::get_db] findMaster vrf_slice] getWidth] / double($dbu)}]
 set slice_offset [expr {round(fmod($slice_width / 2 - 0.308 - 0.616, 1.232) * 1000) / 1000.0}]

@@ -1,16 +1,6 @@
-# Repeaters on the planned routes of the long top-level links
-#
-# A link between the west column, the channel and the spine crosses
-# partitions where the top has no rows, so repair would buffer it along its
-# Steiner tree over a slice and the legalizer would pile the buffers up at
-# the nearest free rows. Each such link is routed here over a grid of
-# tiles that hold rows, and gets a repeater every REPEATER_SPACING um of
-# that route. The channel's mouth and the spine's centre take no
-# repeaters, since the mask partition's pins, the slices' first channel pins
-# and the crossbar already fill them.
+# Repeaters on the long top-level links
 
-# ORFS sources a hook inside a procedure, so what the procedures below
-# share is global.
+# Globals, because ORFS sources a hook inside a procedure
 global tile columns tile_rows open_tile pass_tile keep_out slice_x0 spine_x0 spine_x1
 
 set block [ord::get_db_block]
@@ -29,6 +19,11 @@ proc tile_of { x y } {
 }
 
 # tiles that hold rows
+#
+# Links between the west column, the channel and the spine are routed over
+# tiles with rows and get a repeater every REPEATER_SPACING um. Repair would
+# buffer them along a Steiner tree over a slice, where the top has no rows,
+# and the legalizer would pile the buffers up at the nearest free rows.
 array unset open_tile
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -52,8 +47,8 @@ lassign [box_of u_slice2] - - - channel_y0
 lassign [box_of u_slice1] spine_x1 - - -
 set centre_y [expr { ($channel_y0 + $channel_y1) / 2 }]
 
-# Routes pass over rows and over the spine's crossing of the channel,
-# which has no rows.
+# Routes pass over rows and over the spine crossing of the channel, which
+# has no rows.
 array set pass_tile [array get open_tile]
 lassign [tile_of $spine_x0 $channel_y0] i0 j0
 lassign [tile_of $spine_x1 $channel_y1] i1 j1
@@ -73,7 +68,8 @@ proc zone_of { x y } {
   return channel
 }
 
-# no repeaters at the channel's mouth and the spine's centre
+# No repeaters at the channel mouth and the spine centre, because the mask
+# pins, the first slice channel pins and the crossbar already fill them.
 set keep_out [list \
   [list $mask_x1 $channel_y0 [expr { $slice_x0 + round(12 * $dbu) }] $channel_y1] \
   [list $spine_x0 [expr { $centre_y - round(20 * $dbu) }] $spine_x1 [expr { $centre_y + round(20 * $dbu) }]]]

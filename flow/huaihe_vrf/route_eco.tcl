@@ -1,11 +1,4 @@
-# Routed ECO: via stacks that the detailed router could not clear
-#
-# Under the spine's M7 straps every crossing of a rail is an M2 to M7 via
-# stack, whose pads on M3 to M6 cover the strap's width. Where the
-# crossbar is dense the router left a few M3 wires shorting or too close to
-# such a pad. Each stack named in the router's final report loses its vias
-# above M2; its rail keeps the stacks at the neighbouring straps. The
-# static drop check judges the grid that is left.
+# Routed ECO on supply via stacks
 
 read_db $::env(ECO_INPUT)
 set block [ord::get_db_block]
@@ -41,8 +34,13 @@ proc via_layers { box } {
   return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
 }
 
-# The stack is every via of the supply whose box lies on the same rail
-# crossing: it overlaps the violation's x and sits on the rail's centre.
+# Stacks at the violations
+#
+# Under the spine M7 straps each rail crossing is an M2 to M7 stack whose
+# pads cover the strap width, and dense crossbar wires on M3 can short to
+# them. A stack named in the router report loses its vias above M2. The rail
+# keeps the stacks at the neighbouring straps, and the static drop check
+# judges the grid that is left.
 set removed 0
 set stacks 0
 set margin [expr { round(0.3 * $dbu) }]
@@ -69,7 +67,7 @@ foreach target $targets {
     continue
   }
 
-  # the stack's own pads on M3 to M6 go with its vias
+  # stack pads on M3 to M6
   set xmin [tcl::mathfunc::min {*}[lmap box $found {$box xMin}]]
   set xmax [tcl::mathfunc::max {*}[lmap box $found {$box xMax}]]
   set ymin [tcl::mathfunc::min {*}[lmap box $found {$box yMin}]]

@@ -1,13 +1,4 @@
-# Routed ECO on timing: clock-pin slew, signal slew, setup and hold, judged
-# on the extracted layout
-#
-# Runs on the detailed router's database (ECO_INPUT) and writes ECO_OUTPUT
-# with new global routes; eco_route.tcl routes that in
-# detail in a session of its own (in this one the router crashed in its
-# first iteration). Extraction here changes the signal wires it reads
-# (eco_route.tcl), which does no harm since eco_route.tcl routes every
-# signal net again. Cells that were there before keep their place and master
-# unless repair resizes them; new cells are legalized around them.
+# Routed timing ECO on the extracted layout
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design [file tail $::env(ECO_INPUT)] 5_1_grt.sdc
@@ -20,31 +11,18 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
-# The slices' timing views against flat timing
+# Slice views derated
 #
-# On the first routed top, flat timing with the slices' own netlists and
-# parasitics read a slice's clock-to-output at SS 20 ps earlier than its
-# view (-23.5 ps of hold from u_slice0's permute outputs into the crossbar,
-# where the view gave -3.0), and the setup that an east slice's read-command
-# input needs 40 ps longer (-16.5 ps at u_slice1's rd_row against +23.1).
-# The view's checks and arcs leave out the slice's own 5% derates on its
-# inner paths. For this repair alone the slices' arcs take an extra 10% early
-# and their checks 50% late; sign-off and flat timing apply the constraints
-# as written. With 30% on the checks (the view's 128 ps for a falling
-# rd_row[18] became 167 ps) the ECO left +11 ps where flat timing then read
-# -5.2 ps, at u_slice3's rd_row input. With an extra 5% early (route-5) flat
-# timing read -3.5 ps of hold at six crossbar inputs from the slices'
-# permute outputs; with 10% (trial eco-5) it read +10.6 ps.
+# The slice arcs take an extra 10% early and the slice checks 50% late for
+# this repair only, because the views leave out the 5% derates inside the
+# slice. Sign-off and flat timing use the constraints as written.
 set_timing_derate -early -cell_delay 0.85 [get_cells u_slice*]
 set_timing_derate -late -cell_check 1.50 [get_cells u_slice*]
 
-# The kit has one set of extraction rules, so both corners read the same
-# parasitics. load_design has set the platform's via resistances. The
-# placement estimate goes first, so that nets which repair changes or adds
-# are estimated from their placement; the rest keep the extracted values.
-# On the first ECO the new nets had no parasitics at all (EST-0027): slew
-# repair then left buffers 70 um from their loads, and hold repair turned
-# them into delay cells, which drove those wires at up to 515 ps.
+# The kit has one set of extraction rules, and both corners read the same
+# parasitics. load_design has set the platform via resistances. The
+# placement estimate goes first because nets that repair changes or adds
+# would otherwise have no parasitics. The other nets keep the extracted values.
 proc eco_extract { name } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -62,10 +40,10 @@ proc eco_report { when } {
     clock pins over $::eco_clock_slew ps: [llength [eco_slow_clock_pins]]"
 }
 
-# Register and macro clock pins whose slew at the slow corner is over the
-# target. Sign-off limits clock-pin slew at TT to 60 ps; on the first routed
-# top the same pins read 1.11 to 1.29 times slower at SS than at TT, so
-# 62 ps at SS keeps them under 56 ps at TT.
+# Slow clock pins
+#
+# Sign-off limits clock-pin slew at TT to 60 ps. These pins read up to 1.29
+# times slower at SS than at TT, and 62 ps at SS keeps them under 56 ps at TT.
 set ::eco_clock_slew 62
 proc eco_slow_clock_pins { } {
   set pins {}
@@ -77,8 +55,7 @@ proc eco_slow_clock_pins { } {
   return $pins
 }
 
-# Snapshot of every instance's master and place, and of every net's pins, so
-# that the changes can be found after repair.
+# Snapshot before repair
 proc eco_snapshot { } {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -119,14 +96,11 @@ set nets_before [eco_net_state]
 
 unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_SL}]
 
-# clock-pin slew
+# Clock-pin slew
 #
-# A clock pin over the target sits far along a long leaf net, or on an upper
-# net of the tree beside buffer inputs. Its net's pins over the target are
-# grouped into clusters of at most 25 um, and each cluster gets a buffer
-# of its own at its centre, fed from the same net: the pins then see one
-# short net, and the long wire drives a buffer's input. Every pin of a
-# cluster gains the same buffer delay.
+# Slow pins on one net are grouped into clusters of at most 25 um, and each
+# cluster gets a buffer at its centre. The long wire then drives a buffer
+# input, and the pins of a cluster gain the same delay.
 set new_clock_buffers 0
 set by_net [dict create]
 foreach pin [eco_slow_clock_pins] {
@@ -173,13 +147,12 @@ dict for {net_name pins} $by_net {
 }
 puts "timing_eco: $new_clock_buffers clock buffers added"
 
-# Slew first, then setup and hold, with a few ps in hand for the difference
-# between this extraction and sign-off's, then slew again for any wire that
-# hold repair left to a delay cell. Hold repair alone may use the kit's
-# delay cells. Slew repair keeps 35% of the limit in hand, not the flow's
-# 20%, since eco_route.tcl routes every net again: on the second ECO the
-# input of u_xbar/fanout_451, which this repair had left under 80% of the
-# limit, came out at 326 ps after it.
+# Repair
+#
+# Setup and hold keep a few ps in hand for the difference from the sign-off
+# extraction. Slew repair keeps 35% of the limit in hand, not the usual 20%,
+# because eco_route.tcl routes every signal net again and can lengthen them.
+# Only hold repair may use the delay cells.
 set ::env(SLEW_MARGIN) 35
 repair_design_helper
 eco_report "after slew repair"
@@ -193,8 +166,7 @@ eco_report "after hold repair"
 repair_design_helper
 eco_report "after the second slew repair"
 
-# Legalize: cells that kept their master and place are locked, so only new
-# and resized cells move.
+# Legalize new and resized cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -232,9 +204,9 @@ foreach inst [$block getInsts] {
 }
 puts "timing_eco: $new_insts new cells, $changed nets to route again"
 
-# Global routing of the whole top again, as in the flow's own stage: with
-# incremental global routing around the repairs, setup repair stopped on
-# GRT-0703 once the slices' checks were derated by 50%.
+# Global routing of the whole top again, because incremental global routing
+# around the repairs stopped setup repair on GRT-0703 once the slice checks
+# were derated.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 pin_access

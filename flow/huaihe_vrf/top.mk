@@ -55,12 +55,14 @@ $(TOP_WORK)/plan/floorplan.tcl: $(TOP_SLICE_LEF) $(TOP_MASK_LEF) $(TOP_DIR)/floo
 huaihe_vrf-synth: huaihe_vrf-views
 	$(TOP_ORFS) synth
 
-# Stages are redone when an input's content changes, not its date. Each
-# input stands behind a stamp holding its hash, which is rewritten only
-# when the hash changes. A checkout or a copy that touched config.mk had
-# restarted a finished top from its floorplan. In a work area that has no
-# stamps yet, a new stamp is dated 1970, so that it triggers nothing; in
-# one that has, a new input, such as a hook added to a stage, is a change.
+# Content stamps
+#
+# Stages are redone when the content of an input changes, not its date,
+# because a checkout or a copy that touches config.mk would otherwise restart
+# a finished top. Each stamp holds a hash and is rewritten only when the hash
+# changes. In a work area without stamps a new stamp is dated 1970 and
+# triggers nothing. In one with stamps, a new input (a hook added to a
+# stage) counts as a change.
 TOP_STAMPS = $(TOP_WORK)/stamps
 TOP_STAMPS_OLD := $(if $(wildcard $(TOP_STAMPS)/*.sha),,-d @0)
 content = $(foreach file,$(1),$(TOP_STAMPS)/$(subst /,__,$(abspath $(file))).sha)
@@ -74,8 +76,7 @@ $(TOP_STAMPS)/%.sha: FORCE
 .PHONY: FORCE
 FORCE:
 
-# The flow does not see the plan or the hooks, so a change to either
-# starts the stage again.
+# Plan and hooks as stage inputs, because the flow does not see them
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_WORK)/plan/floorplan.tcl \
 		$(call content,$(addprefix $(TOP_DIR)/,config.mk macro_place.tcl pdn.tcl after_pdn.tcl scan_replace.tcl))
 	$(TOP_ORFS) do-floorplan
@@ -89,21 +90,21 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb \
 			flow/constraints/huaihe_vrf.flow.sdc flow/constraints/huaihe_vrf.ports.sdc)
 	$(TOP_ORFS) do-cts
 
-# Global routing runs on its own, so that its congestion and slack can be
-# judged before the detailed router, which takes eight threads.
+# Global routing on its own, to judge congestion and slack before the
+# detailed router, which takes eight threads
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(call content,$(TOP_DIR)/before_global_route.tcl)
 	$(TOP_ORFS) do-grt
 
-# Detailed routing, with the fill cells, on its own: the ECO stages below
-# start again from its database when only they change.
+# Detailed routing and fill on its own, because the ECO stages below start
+# again from its database when only they change
 $(TOP_RESULTS)/5_3_fillcell.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell
 
-# Routed ECOs. timing_eco.tcl repairs clock-pin slew, signal slew, setup
-# and hold on the extracted layout and routes the changes globally,
-# eco_route.tcl routes them in detail in a session of its own, and
-# route_eco.tcl then takes out the supply via stacks that the router's last
-# violations touch.
+# Routed ECOs
+#
+# eco_route.tcl routes the timing ECO in a session of its own, because the
+# detailed router crashes in the session that made it. route_eco.tcl then
+# removes the supply via stacks that the last router violations touch.
 TOP_ECO_REPORT = $(TOP_WORK)/reports/asap7/huaihe_vrf/base/5_5_eco_drc.rpt
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_3_fillcell.odb \
 		$(call content,$(addprefix $(TOP_DIR)/,timing_eco.tcl eco_route.tcl route_eco.tcl))
@@ -146,9 +147,9 @@ huaihe_vrf-report: huaihe_vrf-place
 	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_DIR)/report.tcl \
 		RUN_LOG_NAME_STEM=3_report_top
 
-# Flat timing of the top with both partitions, one session for each mode
-# and corner. The kit has one set of extraction rules, so SS and FF read
-# the same parasitics.
+# Flat timing of the top with both partitions, a session per mode and
+# corner. SS and FF read the same parasitics, because the kit has one set of
+# extraction rules.
 TOP_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_DIR)/config.mk WORK_HOME=$(TOP_WORK)
 flat_libs = $(shell $(TOP_PRINT) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p') \
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib

@@ -1,3 +1,2 @@
-# Buffers that placement and repair add have no supply connections until a
-# global connect; the rules come from the power grid stage.
+# Supply connections for new buffers, with the rules of the power grid stage
 global_connect

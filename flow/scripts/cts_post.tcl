@@ -1,5 +1,4 @@
-# After the clock tree: macros onto the register tree, constraints again,
-# timing repair
+# After the clock tree
 
 set block [ord::get_db_block]
 
@@ -16,12 +15,13 @@ proc clock_root {inst} {
     return $net
 }
 
-# Each macro gets a buffer of its own at leaf depth, fed by the net that
-# feeds the nearest leaf buffer of its clock, so it is clocked with the flops
-# around it. A leaf here drives flops directly; those that drive clock gates
-# sit two levels higher, about 100 ps early. The macro's two clock pins load
-# a net as much as a hundred flops do, hence a buffer of its own, and a
-# strong one.
+# Macro clock buffers
+#
+# Each macro gets a strong buffer at leaf depth, fed by the net that feeds
+# the nearest leaf buffer of its clock, to clock it with the flops around
+# it. Leaves that drive clock gates sit two levels higher and about 100 ps
+# early, and are not used. The two macro clock pins load a net as much as a
+# hundred flops do.
 set macro_clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -68,10 +68,9 @@ dict for {macro pins} $macros {
     foreach {iterm net} $pins {
         $iterm connect $leaf_net
     }
-    # The buffer sits beside the leaf, so the net that feeds both grows by a
-    # stub, and its own net carries the clock to the macro. It keeps 2 um off
-    # the macro's side, since the rows' ends there reach an M5 strap from one
-    # side only, and this buffer alone dropped 4.3 mV on such an end.
+    # The buffer sits beside the leaf, and its own net carries the clock to
+    # the macro. It keeps 2 um off the macro side, because the row ends there
+    # reach an M5 strap from one side only and the buffer would add drop.
     lassign [$nearest getLocation] leaf_x leaf_y
     set box [$macro getBBox]
     set away [expr {$leaf_x > ([$box xMin] + [$box xMax]) / 2 ? 2000 : -2000}]
@@ -80,8 +79,8 @@ dict for {macro pins} $macros {
 }
 puts "cts_post: [dict size $macros] macros on the register tree"
 
-# The port budgets count from the mean clock arrival, which the tree now
-# gives, so the constraints are read again.
+# Constraints again, because the port budgets count from the mean clock
+# arrival of the built tree.
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]

@@ -1,5 +1,4 @@
-# vrf_mask power grid: M1 and M2 rails under the rows and M5 straps, which
-# are the partition's supply pins. The top joins them with M6 straps.
+# vrf_mask power grid, with the M5 straps as supply pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground

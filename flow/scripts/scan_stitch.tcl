@@ -1,19 +1,10 @@
-# Scan chains by location, after global placement and before pin placement
-#
-# SCAN_CHAINS gives each clock and its number of chains, in the order of the
-# scan ports. Within a clock, the flops behind one clock gate stay together,
-# each group in a snake through its own rows. Such neighbours share most of
-# their clock path, so the shift hop between them loses little hold slack to
-# the derates, where a hop between two gates' branches loses about 25 ps.
-# The groups follow each other by distance, and the whole order is cut into
-# chains of equal length. The pin placer then puts each scan port near its
-# chain's end. SCAN_CHAIN_FILE receives the order, from scan_in to scan_out.
+# Scan chains by location, before pin placement
 
 set block [ord::get_db_block]
 set max_length 600
 set band [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
 
-# Snake through bands of rows; each flop is {inst x y}.
+# Snake through bands of rows
 proc scan_snake {flops band} {
     set keyed {}
     foreach flop $flops {
@@ -29,6 +20,10 @@ proc scan_distance {a b} {
 }
 
 # flops of each clock, grouped by the clock gate or port that drives them
+#
+# Flops behind one gate share most of their clock path and keep together,
+# because a shift hop between two gate branches loses about 25 ps of hold
+# to the derates.
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match SDF* [[$inst getMaster] getName]]} {

@@ -1,9 +1,8 @@
 # vrf_slice after the clock tree: registers onto leaves, then cts_post.tcl
 
-# The tree builder leaves a register that forms a cluster of its own on the
-# branch net above the leaves, one buffer short of every other register.
-# One such register, a port register, was clocked 62 ps before the mean, so
-# each goes to the nearest leaf buffer that the same branch drives.
+# A register that forms a cluster of its own is left on the branch net above
+# the leaves, one buffer short of the others, and is clocked well before the
+# mean. Each such register moves to the nearest leaf buffer of its branch.
 set block [ord::get_db_block]
 set moved 0
 foreach net [$block getNets] {

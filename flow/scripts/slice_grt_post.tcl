@@ -1,11 +1,8 @@
 # vrf_slice after global routing: setup once more
 
-# The router's first pass took one clock branch on a detour that the
-# incremental pass after repair straightened, so the port registers on its
-# leaves read 75 ps later during hold repair than afterwards. Their inputs
-# were then padded for the detour, which left two byte-enable registers
-# 2 ps short of setup. A setup pass with the settled clock takes that back
-# by sizing and threshold swaps only, so no hold buffer is removed.
+# Setup repair with the settled clock tree, because hold repair can pad port
+# inputs for a clock detour that the incremental pass later straightens.
+# Sizing and threshold swaps only, to keep the hold buffers.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -sequence vt_swap,sizeup,swap -verbose

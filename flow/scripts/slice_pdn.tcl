@@ -1,14 +1,13 @@
-# vrf_slice power grid: M1 and M2 rails under the rows, M5 straps and M6
-# straps, which are the partition's supply pins. The top joins them with M7.
+# vrf_slice power grid, with the M6 straps as supply pins
 
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The partition's share of the static drop is 0.5%, 3.5 mV. With M5 straps
-# every 5.4 um the rails beside the macro columns dropped 5 mV on their way
-# to a via stack, so the straps come every 2.7 um.
+# M5 straps every 2.7 um, because the partition share of the static drop
+# is 0.5% (3.5 mV) and the rails beside the macro columns need short paths
+# to a via stack.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -9,7 +9,7 @@ export NUM_CORES = 4
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv rtl/mask/*.sv))
 export SDC_FILE = flow/constraints/vrf_mask.flow.sdc
-# SDC_FILE sources these, so they count as synthesis inputs as it does.
+# Files that SDC_FILE sources count as synthesis inputs
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/clock_period.txt: \
 	flow/constraints/common.sdc flow/constraints/vrf_mask.ports.sdc
 export CORNER = WC
@@ -49,11 +49,10 @@ export CAP_MARGIN = 15
 
 # clock tree
 #
-# LVT buffers, and no non-default rule on the trunks: with double spacing
-# the global router took the gated branches' trunks on long detours, which
-# spread the flops' latencies over 100 ps and left leaf slews at 180 ps.
+# LVT buffers, and no non-default rule on the trunks, because with double
+# spacing the global router takes the gated branch trunks on long detours.
 # Timing repair waits for cts_post.tcl, which reads the constraints again
-# once the tree sets the port budgets' reference.
+# once the tree sets the reference of the port budgets.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
@@ -63,7 +62,7 @@ export LEVEL_SDC = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 10
 
-# The flow does not see its hooks, so a changed hook reruns its stage.
+# Hooks as stage inputs, because the flow does not see them
 LEVEL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(LEVEL_RESULTS)/2_1_floorplan.odb: flow/scripts/scan_replace.tcl
 $(LEVEL_RESULTS)/3_1_place_gp_skip_io.odb: flow/scripts/scan_stitch.tcl

@@ -9,7 +9,7 @@ export NUM_CORES = 4
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(sort $(wildcard rtl/common/*.sv rtl/slice/*.sv))
 export SDC_FILE = flow/constraints/vrf_slice.flow.sdc
-# SDC_FILE sources these, so they count as synthesis inputs as it does.
+# Files that SDC_FILE sources count as synthesis inputs
 $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base/clock_period.txt: \
 	flow/constraints/common.sdc flow/constraints/vrf_slice.ports.sdc
 export CORNER = WC
@@ -32,11 +32,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # floorplan, written after synthesis by flow/scripts/floorplan.py
 -include $(WORK_HOME)/floorplan.mk
 export IO_CONSTRAINTS = $(WORK_HOME)/floorplan.tcl
-# The pins on the spine-facing edge are all on M4. The slices south of the
-# channel are mirrored about x, and the slice's M4 and M6 tracks start 12
-# and 16 nm above its edge, so no shift puts both layers on the top's
-# tracks. With M6 pins as well, the top's detailed router found no path to
-# the pins that missed its tracks (DRT-0255).
+# Spine edge pins on M4 only, because the slices south of the channel are
+# mirrored about x and the slice M4 and M6 tracks start 12 and 16 nm above
+# its edge. No shift puts both layers on the top tracks, and the top
+# detailed router finds no path to pins off its tracks (DRT-0255).
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export MIN_ROUTING_LAYER = M2
@@ -62,14 +61,12 @@ export CAP_MARGIN = 15
 
 # clock tree
 #
-# LVT buffers, and no non-default rule on the trunks: with double spacing
-# the global router took the gated branches' trunks on long detours, which
-# spread the flops' latencies over 100 ps and left leaf slews at 180 ps.
+# LVT buffers, and no non-default rule on the trunks, because with double
+# spacing the global router takes the gated branch trunks on long detours.
 # Timing repair waits for cts_post.tcl, which reads the constraints again
-# once the tree sets the port budgets' reference.
-# Leaf clusters stay within 10 um: the registers span the datapath, and
-# leaves that spread over 20 and then 15 um gave their flops 62 and 65 ps of
-# clock slew after routing.
+# once the tree sets the reference of the port budgets.
+# Leaf clusters stay within 10 um, because the registers span the datapath
+# and wider leaves give their flops too much clock slew after routing.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
 	-sink_clustering_max_diameter 10 \
 	-buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -77,19 +74,18 @@ export PRE_CTS_TCL = flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = flow/scripts/slice_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(SDC_FILE)
-# Setup lost 35 ps between global routing and the extracted layout, so
-# repair aims 40 ps above zero.
+# Setup repair aims 40 ps above zero, because setup loses up to 35 ps
+# between global routing and the extracted layout.
 export SETUP_SLACK_MARGIN = 40
-# Hold at sign-off came out 9 ps under the repair's margin, and the top's
-# flat timing reads hold inside the slice 4 to 6 ps worse than the slice
-# alone, so repair aims 20 ps above zero.
+# Hold repair aims 20 ps above zero, because flat timing of the top reads
+# hold inside the slice 4 to 6 ps worse than the slice alone.
 export HOLD_SLACK_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/scripts/slice_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/slice_grt_post.tcl
 
-# The flow does not see its hooks, so a changed hook reruns its stage.
+# Hooks as stage inputs, because the flow does not see them
 LEVEL_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 $(LEVEL_RESULTS)/2_1_floorplan.odb: flow/scripts/scan_replace.tcl
 $(LEVEL_RESULTS)/3_1_place_gp_skip_io.odb: flow/scripts/scan_stitch.tcl

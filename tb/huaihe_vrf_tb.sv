@@ -255,7 +255,7 @@ module huaihe_vrf_tb;
     endfunction
 
     // Read cycle of source i from the first, or -1 when an earlier slot names the
-    // same register: a bank reads one register a cycle, in the order vs1, vs2, vs3.
+    // same register. A bank reads one register a cycle, in the order vs1, vs2, vs3.
     function automatic int read_index(input logic [71:0] u, input int i);
         int index;
         index = 0;
@@ -305,12 +305,13 @@ module huaihe_vrf_tb;
         return 1'b0;
     endfunction
 
-    // Decode-stage timing rules: an op starts its reads in the first cycle t,
-    // not before it reaches DA, in which its write slot t+k+7 is free of
-    // loads in its bank, no mask that it reads is written by an op still
-    // short of KL, no source is a permute result short of S3, and no read is
-    // latched at the edge of a predicated write of its register. It then
-    // leaves DA at t+k-1 and completes eight cycles later.
+    // Decode-stage timing
+    // An op starts its reads in the first cycle t, not before it reaches DA,
+    // in which its write slot t+k+7 is free of loads in its bank, no mask that
+    // it reads is written by an op still short of KL, no source is a permute
+    // result short of S3, and no read is latched at the edge of a predicated
+    // write of its register. It then leaves DA at t+k-1 and completes eight
+    // cycles later.
     longint last_leave;
     longint history_leave [HISTORY];
     int history_mask [HISTORY];
@@ -919,8 +920,8 @@ module huaihe_vrf_tb;
     end
 
     // A late mask read or permute fails the completion or read-back checks.
-    // This one fails a program whose probes no longer reach the five cycles
-    // that the specification allows a masked op behind its compare.
+    // This one fails a program in which no masked op reads its compare's
+    // mask within five cycles.
     function automatic void bus_figures();
         if (mask_loop_best > 5) begin
             fail($sformatf("no masked op read its compare's mask within 5 cycles without a stall (best %0d)",
@@ -1039,7 +1040,7 @@ module huaihe_vrf_tb;
         end
     endfunction
 
-    // Runs one command; returns 1 when the next one may start in the same cycle.
+    // Returns 1 when the next command may start in the same cycle.
     function automatic bit step_command(input longint now);
         logic [127:0] command;
         int kind;
@@ -1289,8 +1290,8 @@ module huaihe_vrf_tb;
         return node == 0 ? 16'(kill_count) : node == 1 ? 16'(mask_write_count) : 16'(perr_count[node - 2]);
     endfunction
 
-    // The packet leaves the addressed node with done set; a read carries the
-    // register's value and a control write loads the register. A packet cut
+    // The packet leaves the addressed node with done set. A read carries the
+    // register's value, and a control write loads the register. A packet cut
     // short by the next start nibble is abandoned and writes nothing.
     function automatic void start_packet(input longint now);
         int slot;
@@ -1577,7 +1578,7 @@ module huaihe_vrf_tb;
         end
         $display("Running %s with a clock period of %0.3f ns", test_name, period_ns);
 
-        // Power-on: the ring leaves reset first, the core twelve ring cycles later.
+        // Power-on, ring reset released twelve ring cycles before the core reset
         wait (ring_resets_done == 1);
         repeat (12) @(posedge ring_clk);
         @(negedge clk);

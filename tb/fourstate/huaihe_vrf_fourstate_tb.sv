@@ -1,5 +1,4 @@
-// Four-state reset check: after both resets, no control output of the
-// cluster may be unknown. Run with +no_reset to see it fail.
+// Four-state reset check (+no_reset shows it failing)
 `timescale 1ns/1ps
 module huaihe_vrf_fourstate_tb;
 

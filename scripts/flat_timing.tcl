@@ -140,8 +140,7 @@ read_all_parasitics
 # Constraints
 #
 # The mode file of the top, from the root, as sign-off reads it, with the
-# tree built. The register-file macro has a typical view only and takes a
-# 10% derate on top of the 5% of all cells and nets.
+# tree built.
 source /opt/signoff/sdc.tcl
 set ::clock_tree_built 1
 if {[catch {source flow/constraints/huaihe_vrf.$mode.sdc} message]} {
@@ -151,6 +150,9 @@ if {[catch {source flow/constraints/huaihe_vrf.$mode.sdc} message]} {
 foreach clock [all_clocks] {
     set_propagated_clock $clock
 }
+
+# The register-file macro has a typical view only and takes a 10% derate on
+# top of the 5% of all cells and nets.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_32x46]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 sta::set_analysis_type_cmd on_chip_variation

@@ -82,10 +82,10 @@ def produced(path):
 
 # GDS of the top
 #
-# Each partition cell must hold the shapes and instances of the partition
-# GDS. Shapes are compared as sets, because the ORFS merge leaves the shapes
-# of shared library and via cells once per level in the same place. An empty
-# partition cell is merged here from the partition GDS.
+# Each partition cell, merged here from the partition GDS when it is empty,
+# must hold the shapes and instances of that GDS. Shapes are compared as sets,
+# because the ORFS merge leaves the shapes of shared library and via cells
+# once per level in the same place.
 def contents(layout, cell):
     shapes = {(str(layout.get_info(layer)), str(shape)) for layer in layout.layer_indexes()
               for shape in cell.shapes(layer).each()}

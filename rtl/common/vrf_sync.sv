@@ -1,5 +1,4 @@
-// Two-flop synchronizer. No reset, so a lone reset of either domain never
-// disturbs a crossing in flight.
+// Two-flop synchronizer, no reset
 module vrf_sync (
     input  logic clk,
     input  logic d,
@@ -9,6 +8,8 @@ module vrf_sync (
     logic meta;
     logic stable;
 
+    // There is no reset, to avoid disturbing a crossing in flight when one
+    // domain alone is reset.
     always_ff @(posedge clk) begin
         meta <= d;
         stable <= meta;

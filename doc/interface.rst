@@ -273,13 +273,32 @@ leaves the ring registers as they are, and the cluster reloads its copies
 of them before ``iss_ready`` rises. The load-return bus
 passes words through the whole reset.
 
-**Ring reset.** Let ``ring_rst_n`` be sampled high first at ``ring_clk`` edge
-*k*. Control registers are reset to zero. A packet whose first nibble is on
-``ring_in`` in ring cycle *k+4* or later is served by all nodes. An earlier
-packet passes to ``ring_out`` seven ring cycles later unchanged, because each
-node leaves reset in the cycle that the first nibble sent in cycle *k+4*
-reaches it. Traffic on the core side goes on during a ring reset. The core
-copies take the reset values within eight ring cycles after *k+4*.
+**Ring reset.** Let ``ring_rst_n`` be sampled low first at ``ring_clk`` edge
+*j*, and high first at edge *k*. Control registers are reset to zero. All
+nodes enter reset together at edge *j+4*, and each node leaves reset in the
+cycle that the nibble sent in cycle *k+4* reaches it. What happens to a packet
+depends on the ring cycle *s* in which its first nibble is on ``ring_in``:
+
+==================  ==========================================================
+*s*                 Packet
+==================  ==========================================================
+*k+4* or later      served by all nodes
+*j+4* to *k+3*      passes to ``ring_out`` seven ring cycles later unchanged
+before *j+4*        can be cut by the reset (see below)
+==================  ==========================================================
+
+A packet that starts before *j+4* and still passes a node when the reset
+reaches it is cut. The node it addresses handles the nibbles that reach it
+up to edge *j+4* as usual and passes the later ones unchanged. Nibble 0 is
+unchanged and nibbles 1 to 7 keep bit 3 clear, but their other bits are not
+defined, because the cut depends on the place of the node in the ring.
+Whatever the packet writes is cleared by the reset. For example, after a reset of one
+cycle (*k = j+1*) a packet sent in cycle *k+3* passes unchanged, while one
+sent in cycle *k+1* can be cut. From three cycles of reset on, a packet sent
+in cycle *k+1* passes unchanged.
+
+Traffic on the core side goes on during a ring reset. The core copies take
+the reset values within eight ring cycles after *k+4*.
 
 Configuration ring
 ------------------

@@ -1322,15 +1322,15 @@ def run_core_reset(prog):
 
     # A write that arms slice 0 met by a core reset at the first edge after it loads
     # the control register, while the crossing may still carry the old word. The
-    # injection must stay disarmed after the release. The reset is short, so the copy
-    # is released before the new word can follow. Successive writes start four cycles
-    # apart, which spreads them over ten ring cycles, more than a full turn of the
-    # crossing's handshake (six to eight).
+    # injection must stay disarmed after the release. Successive writes start four
+    # cycles apart, which spreads them over ten ring cycles, more than a full turn of
+    # the crossing's handshake (six to eight). The resets last one, two or three
+    # cycles, and iss_ready must stay low through each of them.
     quiet = prog.pick(regs)
     for step in range(12):
         prog.idle(gap=1 + 4 * step)
         prog.ring(2, write=1, data=1 | (rng.randrange(16) << 2) | (quiet << 6), block=False)
-        prog.core_reset(hold=3, after_write=True)
+        prog.core_reset(hold=1 + step % 3, after_write=True)
         prog.idle()
         other = prog.pick(regs, exclude=(quiet,))
         prog.op(VADD, ew=rng.randrange(4), vd=prog.pick(regs, exclude=(quiet, other)), vs1=quiet, vs2=other)
@@ -1361,8 +1361,10 @@ def run_ring_reset(prog):
     prog.gap_check(None)
     prog.idle()
 
-    # Ring reset in mid-traffic; a packet in the first cycle after it passes unserved
-    prog.ring_reset(hold=10)
+    # Ring reset in mid-traffic, and a packet in the first cycle after it. With
+    # three cycles of reset k+1 is j+4, the first cycle in which a packet is sure
+    # to pass unchanged.
+    prog.ring_reset(hold=3)
     prog.ring(0, block=False, anchor=1)
     traffic(prog, regs, masks, 260, load_pool=range(100, 112), strict=False)
     prog.idle()
@@ -1375,12 +1377,16 @@ def run_ring_reset(prog):
     prog.gap_check(None)
     prog.idle()
 
-    # Packets shortly after a ring reset: served from k+4 on, at every node
-    cases = [(node, offset) for node in range(6) for offset in (3, 4)] + [(5, 1), (4, 2), (0, 0), (3, 5)]
-    for node, offset in cases:
+    # Packets shortly after short and long ring resets, at every node. An offset
+    # from k that reaches j+4 passes unchanged, and from k+4 on it is served.
+    # Offsets before j+4 are left out, since such a packet can be cut.
+    unchanged = [(0, 1, 3), (1, 2, 2), (2, 3, 1), (3, 8, 0), (4, 1, 3), (5, 2, 2),
+                 (0, 3, 1), (1, 8, 3), (2, 2, 3), (3, 3, 2), (4, 3, 3), (5, 1, 3)]
+    served = [(node, (1, 2, 3, 8)[node % 4], 4) for node in range(6)] + [(3, 1, 5)]
+    for node, hold, offset in unchanged + served:
         value = 0x0AB3 if node >= 2 else 0x0001
         prog.ring(node, write=1, data=value)
-        prog.ring_reset(hold=8)
+        prog.ring_reset(hold=hold)
         prog.ring(node, write=1, data=0x0673 if node >= 2 else 0x0001, anchor=offset)
         prog.ring(node)
         prog.idle()

@@ -27,3 +27,44 @@ in others, and the interface now leaves that case undefined (the run record
 
 From here an RTL change needs a reason from a report, a review row or a
 failing test, and the run that shows it.
+
+Changes after the freeze
+------------------------
+
+Two changes were made to ``rtl/`` after the freeze.
+
+The comments of 19 RTL files were rewritten at commit ``2f4e279``. With the
+comments and blank lines removed, every file is the same as before, and
+synthesis of both partitions from that commit gave the same database as
+clean-4 (``1_synth.odb`` identical byte for byte). The netlists written by
+Yosys differ only in the line numbers of their ``src`` attributes.
+
+The second change fixes a failing test. The ``core_reset`` run was given
+core resets of one and two cycles, which the interface allows, beside the
+three-cycle ones. With a one-cycle reset ``iss_ready`` rose for one cycle
+during the reset:
+
+::
+
+    BENCH ERROR at cycle 7329: iss_ready high in cycle 7330, during core reset or initialization (j=7325, k=7326)
+
+``iss_ready`` is reset by the first stage of the reset tree, one edge ahead
+of the registers behind its ``allow`` term (the initialization count and
+the loaded flag). With a one-cycle reset the first stage is released at the
+very edge at which the second stage first resets those registers, so
+``iss_ready`` took the old ``allow`` once. In ``vrf_issue.sv`` the second
+stage now holds ``iss_ready`` low as well. Runs of the cluster bench on the
+RTL before and after the fix:
+
+================================  ==========================  =====================
+RTL                               core resets of 1, 2, 3      other runs
+================================  ==========================  =====================
+before the fix                    12 errors, one each reset   pass
+                                  of one cycle
+after the fix                     pass                        pass
+================================  ==========================  =====================
+
+A sweep on copies of the bench, with all twelve resets of the run at 1, 2, 3,
+4 or 6 cycles and delayed by 0 to 5 or 8 cycles after the ring write,
+passed after the fix. Before it, only the one-cycle resets failed. The change touches the top alone, so the partitions were
+not rebuilt for it. The top is built again from RTL in run clean-5.

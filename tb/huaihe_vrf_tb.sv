@@ -1249,6 +1249,7 @@ module huaihe_vrf_tb;
     logic [3:0] packet_mask [8];
     int packet_length;
     int nibble;
+    longint ring_j;
     longint ring_k;
     longint ring_reset_until;
     bit ring_in_reset;
@@ -1292,7 +1293,9 @@ module huaihe_vrf_tb;
 
     // The packet leaves the addressed node with done set. A read carries the
     // register's value, and a control write loads the register. A packet cut
-    // short by the next start nibble is abandoned and writes nothing.
+    // short by the next start nibble is abandoned and writes nothing. A packet
+    // that starts before j+4 of a ring reset can be cut by it, so only bit 3 of
+    // its nibbles 1 to 7 is checked.
     function automatic void start_packet(input longint now);
         int slot;
         int arg;
@@ -1303,6 +1306,7 @@ module huaihe_vrf_tb;
         logic [15:0] data;
         logic [15:0] reply;
         bit served;
+        bit reset_cut;
         slot = ring_queue_head % 64;
         arg = ring_queue_arg[slot];
         node = arg & 7;
@@ -1312,9 +1316,10 @@ module huaihe_vrf_tb;
         data = ring_queue_data[slot];
         reply = data;
         served = !ring_in_reset && now >= ring_k + 4 && node <= 5;
+        reset_cut = !served && now < ring_j + 4;
         packet_length = cut ? ring_queue_anchor[slot] : 8;
         for (int i = 0; i < 8; i++) begin
-            packet_mask[i] = 4'hF;
+            packet_mask[i] = i > 0 && reset_cut ? 4'h8 : 4'hF;
         end
         if (served && !write) begin
             if (status_reg) begin
@@ -1348,7 +1353,8 @@ module huaihe_vrf_tb;
             packet_out[2 + i] = {1'b0, i == 5 ? {2'b00, reply[15]} : reply[3 * i +: 3]};
         end
         packet_what = $sformatf("%s of node %0d %s register, %s, data %04x", write ? "write" : "read", node,
-                                status_reg ? "status" : "control", served ? "served" : "not served", reply);
+                                status_reg ? "status" : "control",
+                                served ? "served" : reset_cut ? "cut by ring reset" : "not served", reply);
         ring_reply_time[ring_sent % 64] = 64'h7FFFFFFFFFFFFFFF;
         ring_queue_head++;
         ring_sent++;
@@ -1378,6 +1384,7 @@ module huaihe_vrf_tb;
         end
         if (!ring_in_reset && nibble < 0 && ring_done == ring_sent && ring_resets_done < ring_reset_requests) begin
             ring_in_reset = 1'b1;
+            ring_j = now;
             ring_reset_until = now + 64'(ring_reset_hold);
             for (int i = 0; i < 8; i++) begin
                 control[i] = 16'h0000;
@@ -1532,6 +1539,7 @@ module huaihe_vrf_tb;
         ring_reset_hold = 12;
         ring_resets_done = 0;
         ring_in_reset = 1'b0;
+        ring_j = 64'h7FFFFFFFFFFFFF;
         ring_k = 64'h7FFFFFFFFFFFFF;
         ring_queued = 1'b0;
         stepped_cycle = -1;

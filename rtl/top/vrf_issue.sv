@@ -200,9 +200,10 @@ module vrf_issue (
 
     // iss_ready is reset by the first stage of the tree, one edge ahead of
     // the rest, to avoid taking an op in the cycle the logic behind it enters
-    // reset.
+    // reset. The second stage holds it low as well, because after a one-cycle
+    // reset the first stage is released before allow has been reset.
     always_ff @(posedge clk) begin
-        if (!rst_early_n) begin
+        if (!rst_early_n || !rst_n) begin
             iss_ready <= 1'b0;
         end else begin
             iss_ready <= allow && room && gap_clear;

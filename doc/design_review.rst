@@ -65,14 +65,15 @@ requirements. Bench runs are named by their plusargs.
      - serious
      - Stations and ring stage registers have no reset. Only the tap and the
        node decoders do.
-     - ``test=core_reset`` (bus words in the first cycles after reset), ``test=ring_reset`` (packets from *k* to *k+5*)
+     - ``test=core_reset`` (bus words in the first cycles after reset), ``test=ring_reset`` (packets from *j+4* to *k+5* after ring resets of 1, 2, 3 and 8 cycles)
    * - R7
      - ``iss_ready`` rises before the logic behind it leaves reset.
      - serious
-     - ``iss_ready`` is cleared one edge ahead of the logic and rises at a
-       fixed count after the reset tree, once the register file is
-       initialized and the control copies are loaded.
-     - ``test=core_reset`` (an issue attempt in every cycle, first accept at *k+41*)
+     - ``iss_ready`` is cleared one edge ahead of the logic and held low
+       by the logic's own reset stage too, which a one-cycle reset needs.
+       It rises at a fixed count after the reset tree, once the register
+       file is initialized and the control copies are loaded.
+     - ``test=core_reset`` (an issue attempt in every cycle, first accept at *k+41*, core resets of 1, 2 and 3 cycles)
    * - R8
      - A permute and an execute op issued three cycles apart collide on the
        completion port and a bank's write port.

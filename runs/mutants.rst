@@ -31,7 +31,9 @@ them:
   a stage that is not live is never selected by the bypass or written, so
   only power changes.
 
-Both are listed as weaknesses of the bench. The design was not changed.
+Both were listed as weaknesses of the bench. Each now has an equivalence
+proof (``pipe_live`` and ``pipe_load``, below). The design was not changed
+for them.
 
 Partition mutants
 -----------------
@@ -159,26 +161,34 @@ from the original file and a patch in ``tests/cases/mutant_*.patch``, reads
 both copies with ``read_slang``, and puts them side by side in a harness
 from ``scripts/mutant_equiv/``, which drives both from the same inputs and
 asserts that what the cluster can see of them is equal. The harness holds
-the context (a shared copy of ``vrf_rst``, another ring node, the injection
-logic, or the point at which the top samples a value) and every environment
-assumption, each with its reason. SymbiYosys then proves the assertions with
-ABC's PDR from a start of zeros, with both clocks free (multiclock). A case
-passes only on a proof. A counterexample, a time-out or a crash fails it.
-The decided cases run as:
+the context (another ring node, the injection logic, or the point at which
+the top samples a value) and the assumptions of its own case, each with its
+reason. The reset tree, the clock ratio and the reset protocol that several
+cases share are written once, in ``cluster_env.sv``. SymbiYosys then proves
+the assertions with ABC's PDR from a start of zeros, with both clocks free
+(multiclock). A case passes only on its expected result. A time-out or a
+crash fails it.
 
 ::
 
-    scripts/mutant_equiv.py                  # build/mutant_equiv/CASE/
-    scripts/mutant_equiv.py CASE             # one case, also an undecided one
+    scripts/mutant_equiv.py                  # the six short cases, build/mutant_equiv/CASE/
+    scripts/mutant_equiv.py CASE             # one case, also a long one
     scripts/mutant_equiv.py CASE --patch P   # one case with another patch
 
-The four decided cases pass, ``stat_copy`` in six to nine minutes and the
-others in under a minute.
+The two long cases carry time limits of their own and run only when named.
+``mask_hs_reset`` took 47 minutes on a quiet machine and 70.5 minutes beside
+a ``make signoff``, and a run with the harness before ``cluster_env.sv``,
+beside two other proofs and a ``make signoff``, stopped undecided at a
+75-minute limit. Its limit is therefore two hours. ``slice_seen`` expects NOT
+EQUIVALENT, because slice 8 is caught by a test (below), and took 10 and 25.6
+minutes.
 
-The check was seen to fail on a mutation that is not equivalent. With
+The check was seen to fail on mutations that are not equivalent. With
 ``tests/cases/mutant_scalar_early.patch``, which loads the scalar delay
 line's second stage one cycle early, the ``scalar_valid`` case gives NOT
-EQUIVALENT with a counterexample of eleven steps and exits with 1.
+EQUIVALENT with a counterexample of eleven steps and exits with 1. With
+``tests/cases/mutant_pipe_bad.patch``, which loads S2 behind the permute flag
+of EX instead of S1, ``pipe_load`` gives NOT EQUIVALENT in two seconds.
 
 ==================  ==============  =====================================================  ===============
 Survivor            Case            Context and assumptions                                Result
@@ -192,10 +202,14 @@ slice 9             pipe_reset      byte enables compared from the third cycle a
 mask 95, slice 91   stat_copy       ring copies compared once the count and the resets     equivalent
                                     have been still for eight ring edges, with the clock
                                     ratio and the reset protocol
-mask 109            mask_hs_reset   the whole mask partition, with ``ring_out`` compared   undecided
+mask 109            mask_hs_reset   the whole mask partition, with ``ring_out`` compared   equivalent
                                     sixteen ring edges after the last op or reset
-slice 8             slice_seen      the slice's control crossing and injection logic,      not equivalent
-                                    with ring writes only while the cluster runs
+slice 8             slice_seen      the slice's control crossing and injection logic,      not equivalent,
+                                    with ring writes only while the cluster runs           caught by a test
+top 91              pipe_live       each stage's data compared while the stage holds an    equivalent
+                                    op the cluster can read, enables and ``write_vd``
+                                    always
+top 101             pipe_load       as ``pipe_live``                                       equivalent
 ==================  ==============  =====================================================  ===============
 
 What each proof shows:
@@ -231,6 +245,31 @@ What each proof shows:
   clock ratio (four or five ``clk`` edges in each ring period, from 900 and
   200 MHz), the power-up reset, and each later reset asserted alone, which
   the harness takes as at least eight ring cycles after the other one.
+- Mask 109 never resets the source side of the mask's status crossing. The
+  handshake then runs through the power-up reset and comes out of it in
+  another phase than the original, so the ring copy follows the count at
+  other edges, again within eight ring cycles. ``hs_rst_n_q`` drives that
+  crossing alone. ``mask_hs_reset`` puts the whole partition in the
+  environment of ``stat_copy`` and compares ``ring_out`` sixteen ring edges
+  after the last op or reset, and the loaded flag always. A status read sends
+  the copy over seven ring cycles after its command nibble passes, so sixteen
+  edges cover the copy's eight and the read.
+- Top 91 lets the live bits of the slice's write pipeline run on through a
+  reset, while the byte enables and permute flags are still cleared. Top 101
+  loads S2's data register in every cycle in which S1 holds no permute. In
+  both, the extra loads land only in stages that hold no op, whose byte
+  enables are zero. ``pipe_live`` keeps its own copy of the live and permute
+  flags, computed from the inputs as the original does, and proves that the
+  byte enables and ``write_vd`` agree always, that a stage without an op has
+  zero enables, and that each stage's data agrees while the stage holds an op
+  (S1 and S2 of a permute aside, whose data enters at S3). Its one assumption
+  is that ``be`` is zero without ``live``, as ``vrf_slice.sv`` drives it.
+  The argument also rests on facts that the check does not cover. The
+  register file writes and the operand bypass takes only bytes whose enable
+  is set (``vrf_slice_regfile.sv`` write mask, ``vrf_slice_operand.sv``
+  ``want``), and the scheduler holds back a read that would bypass from S1 or
+  S2 of a permute (``perm_block`` in ``vrf_sched.sv``). We did not check the
+  permute window values that feed ``perm_block``.
 
 Without that last assumption the check found a counterexample for both the
 original and the mutant: with the two reset pins pulsed within a few cycles
@@ -270,58 +309,56 @@ lock, design, bench, coverage and mutants then passed with 30 of 30 and 16
 of 20, and its log of mask 5 has two bench errors in ``core_reset``, at
 cycles 3398 and 5647.
 
-Survivors that remain
+The slice's ``seen`` mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice 8 is the ``seen`` mutant in the slice. Its control copy matters
+only through the injection logic and the loaded flag. With a ring write
+that lands during a core reset the mutant arms an injection after it,
+which the interface leaves undefined. ``slice_seen`` excludes such writes,
+and its first attempt stopped at the 40-minute limit. The window that we expected from the handshake does
+occur in simulation, and in a case that the interface defines. A ring
+write loads the slice's control register at ring edge *E*, the source
+starts a transfer of the old word at the same edge, and ``rst_n`` is
+sampled low first at the next ``clk`` edge. The original follows the
+request through the reset, so its first load after the release is the new
+word, which only sets the injection's reference. The mutant clears
+``seen``, captures the old word at the release and arms an injection when
+the new word follows. In a trial with six-cycle resets, *E* was at
+8558.870 ns and the reset was sampled at 8559.620 ns. At the release the
+mutant loaded the old word 9645 and the original nothing, and 1679 then
+armed the mutant only.
+
+``core_reset`` now ends with twelve such writes to slice 0, each met by a
+three-cycle core reset, and reads the tag's register once ``iss_ready``
+is back. A core reset flagged ``after_write`` makes the bench sample
+``rst_n`` low first at the first edge after the edge at which the last
+ring write loads its register, and successive writes start four cycles
+apart, over ten ring cycles. We ran the bench in a Verilator build of our
+own with a copy of the RTL in which every slice's ring node has the
+mutated crossing. The unmutated RTL passed all twelve runs, and the mutant
+failed ``core_reset`` in three repetitions (cycles 7404, 7965 and 8423,
+``cmp_retry`` 1 where 0 was expected). The partition's run of lock,
+design, bench, coverage and mutants then passed, and it caught slice 8 in
+``core_reset`` with errors at cycles 7395, 7956 and 8414. Slice 9 and
+slice 91 were the only survivors of that run.
+
+``scripts/mutant_equiv.py slice_seen --timeout 4500`` then gave NOT
+EQUIVALENT after 10 minutes, with a counterexample of 191 steps, in
+agreement with the test. We did not find out why it finished so much
+sooner than the first attempt. With the environment in ``cluster_env.sv``
+the case gave a counterexample of 188 steps after 25.6 minutes.
+
+One-cycle core resets
 ~~~~~~~~~~~~~~~~~~~~~
 
-Two checks ran into their 40-minute time-out without a proof or a
-counterexample. Mask 109 stays listed as a weakness of the bench, and slice
-8 is now caught by a test:
+With a one-cycle core reset in place of three, the unmutated RTL failed this
+part of ``core_reset``, with ``iss_ready`` high for one cycle during the
+reset. The cause was in the design, and the run record "RTL freeze" gives it
+with the fix. ``core_reset`` now ends with resets of one, two and three
+cycles in turn, and the unmutated RTL passes it. The slice's run of lock,
+design, bench, coverage and mutants with these resets still caught slice 8
+in ``core_reset``, and left slice 9 and slice 91 as its only survivors.
 
-- Mask 109 never resets the source side of the mask's status crossing. The
-  handshake then runs through the power-up reset and comes out of it in
-  another phase than the original, so the ring copy follows the count at
-  other edges, again within eight ring cycles. ``mask_hs_reset`` puts the
-  whole partition in the harness of ``stat_copy`` and compares ``ring_out``
-  sixteen ring edges after the last op or reset. ABC's PDR did not finish it.
-- Slice 8 is the ``seen`` mutant in the slice. Its control copy matters
-  only through the injection logic and the loaded flag. With a ring write
-  that lands during a core reset the mutant arms an injection after it,
-  which the interface leaves undefined. ``slice_seen`` excludes such writes
-  and was not decided. The window that we expected from the handshake does
-  occur in simulation, and in a case that the interface defines. A ring
-  write loads the slice's control register at ring edge *E*, the source
-  starts a transfer of the old word at the same edge, and ``rst_n`` is
-  sampled low first at the next ``clk`` edge. The original follows the
-  request through the reset, so its first load after the release is the new
-  word, which only sets the injection's reference. The mutant clears
-  ``seen``, captures the old word at the release and arms an injection when
-  the new word follows. In a trial with six-cycle resets, *E* was at
-  8558.870 ns and the reset was sampled at 8559.620 ns. At the release the
-  mutant loaded the old word 9645 and the original nothing, and 1679 then
-  armed the mutant only.
-
-  ``core_reset`` now ends with twelve such writes to slice 0, each met by a
-  three-cycle core reset, and reads the tag's register once ``iss_ready``
-  is back. A core reset flagged ``after_write`` makes the bench sample
-  ``rst_n`` low first at the first edge after the edge at which the last
-  ring write loads its register, and successive writes start four cycles
-  apart, over ten ring cycles. We ran the bench in a Verilator build of our
-  own with a copy of the RTL in which every slice's ring node has the
-  mutated crossing. The unmutated RTL passed all twelve runs, and the mutant
-  failed ``core_reset`` in three repetitions (cycles 7404, 7965 and 8423,
-  ``cmp_retry`` 1 where 0 was expected). The partition's run of lock,
-  design, bench, coverage and mutants then passed, and it caught slice 8 in
-  ``core_reset`` with errors at cycles 7395, 7956 and 8414. Slice 9 and
-  slice 91 were the only survivors of that run.
-
-  ``scripts/mutant_equiv.py slice_seen --timeout 4500`` then gave NOT
-  EQUIVALENT after 10 minutes, with a counterexample of 191 steps, in
-  agreement with the test. The first attempt had stopped at its 40-minute
-  limit. We did not find out why the second one finished so much sooner.
-
-  With a one-cycle core reset in place of three, the unmutated RTL failed
-  this part of ``core_reset``. We did not find out why. It may be a
-  weakness of the design under a one-cycle reset, which the interface
-  allows, or a case that the bench judges wrongly, and it stays open.
-
-The design was not changed.
+Every survivor of the last runs at each level now has a test or a recorded
+equivalence proof.

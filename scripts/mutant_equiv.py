@@ -11,12 +11,15 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CONTEXTS = os.path.join(ROOT, "scripts", "mutant_equiv")
+ENVIRONMENT = "cluster_env.sv"
 
 # Each case names the module that is read twice (original as gold, patched as
 # gate), its files, the patch that makes the mutant, and the context harness.
 # A harness may use more copies of the original module under other names, and
-# other original modules of the cluster (shared, read once). A case that is
-# not yet decided runs only when named.
+# other original modules of the cluster (shared, read once). Every harness is
+# read together with the cluster's clock and reset environment, which holds a
+# vrf_rst, so a case whose harness uses it lists vrf_rst as shared. A case
+# marked with a time limit of its own runs only when named.
 CASES = {
     "cdc_loaded": {
         "module": "vrf_cdc_word",
@@ -52,7 +55,7 @@ CASES = {
         "harness": "mask_hs_reset.sv",
         "copies": [],
         "shared": {"vrf_rst": ["rtl/common/vrf_sync.sv", "rtl/top/vrf_rst.sv"]},
-        "decided": False,
+        "timeout": 7200,
     },
     "slice_seen": {
         "module": "vrf_cdc_word",
@@ -62,13 +65,30 @@ CASES = {
         "copies": ["other"],
         "shared": {"vrf_rst": ["rtl/common/vrf_sync.sv", "rtl/top/vrf_rst.sv"],
                    "vrf_slice_inject": ["rtl/slice/vrf_slice_inject.sv"]},
-        "decided": False,
+        "timeout": 4500,
+        "expect": "NOT EQUIVALENT",
     },
     "pipe_reset": {
         "module": "vrf_slice_pipe",
         "files": ["models/ICGx1_ASAP7_75t_L.v", "rtl/common/vrf_cg.sv", "rtl/slice/vrf_slice_pipe.sv"],
         "patch": "tests/cases/mutant_pipe_reset.patch",
         "harness": "pipe_reset.sv",
+        "copies": [],
+        "shared": {},
+    },
+    "pipe_live": {
+        "module": "vrf_slice_pipe",
+        "files": ["models/ICGx1_ASAP7_75t_L.v", "rtl/common/vrf_cg.sv", "rtl/slice/vrf_slice_pipe.sv"],
+        "patch": "tests/cases/mutant_pipe_live.patch",
+        "harness": "pipe_live.sv",
+        "copies": [],
+        "shared": {},
+    },
+    "pipe_load": {
+        "module": "vrf_slice_pipe",
+        "files": ["models/ICGx1_ASAP7_75t_L.v", "rtl/common/vrf_cg.sv", "rtl/slice/vrf_slice_pipe.sv"],
+        "patch": "tests/cases/mutant_pipe_load.patch",
+        "harness": "pipe_live.sv",
         "copies": [],
         "shared": {},
     },
@@ -117,7 +137,7 @@ def build_model(name, case, work, timeout):
     copies = "".join(f"copy gold {c}; " for c in case["copies"])
     shared = "".join(f"read_slang --top {m} {' '.join(os.path.join(ROOT, f) for f in files)}; "
                      for m, files in case["shared"].items())
-    harness = os.path.join(CONTEXTS, case["harness"])
+    harness = " ".join(os.path.join(CONTEXTS, f) for f in (ENVIRONMENT, case["harness"]))
     script = (f"read_slang --top {module} {gold}; rename {module} gold; {copies}"
               f"read_slang --top {module} {gate}; rename {module} gate; {shared}"
               f"read_verilog -formal -sv {harness}; hierarchy -check -top harness; "
@@ -145,13 +165,13 @@ def prove(name, work, timeout):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("cases", nargs="*", help=f"cases to check, of {', '.join(CASES)} (default: the decided ones)")
+    parser.add_argument("cases", nargs="*", help=f"cases to check, of {', '.join(CASES)} (default: those without a time limit of their own)")
     parser.add_argument("--patch", help="check this patch in place of the case's own (one case only)")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutant_equiv"))
-    parser.add_argument("--timeout", type=int, default=900, help="seconds per proof")
+    parser.add_argument("--timeout", type=int, help="seconds per proof (default: the case's own, or 900)")
     args = parser.parse_args()
 
-    names = args.cases or [n for n, c in CASES.items() if c.get("decided", True)]
+    names = args.cases or [n for n, c in CASES.items() if "timeout" not in c]
     unknown = [n for n in names if n not in CASES]
     if unknown:
         fail(f"unknown case {', '.join(unknown)}", 2)
@@ -171,11 +191,15 @@ def main():
         shutil.rmtree(work, ignore_errors=True)
         os.makedirs(work)
         changed = make_sources(case, patch, work)
-        build_model(name, case, work, args.timeout)
-        results[name] = prove(name, work, args.timeout)
-        print(f"{results[name]:15s} {name}: {os.path.relpath(patch, ROOT)} on {', '.join(changed)} ({work})")
+        timeout = args.timeout or case.get("timeout", 900)
+        build_model(name, case, work, timeout)
+        result = prove(name, work, timeout)
+        expected = "EQUIVALENT" if args.patch else case.get("expect", "EQUIVALENT")
+        results[name] = result == expected
+        note = "" if expected == "EQUIVALENT" else f", {expected.lower()} expected"
+        print(f"{result:15s} {name}: {os.path.relpath(patch, ROOT)} on {', '.join(changed)} ({work}{note})")
 
-    passed = sum(1 for r in results.values() if r == "EQUIVALENT")
+    passed = sum(1 for r in results.values() if r)
     print(f"{passed} passed, {len(results) - passed} failed")
     sys.exit(0 if passed == len(results) else 1)
 

@@ -20,35 +20,19 @@ module harness (
     reg [1:0]    settled;
 
     gold u_gold (
-        .clk        (clk),
-        .rst_n      (rst_n),
         .scan_en    (1'b0),
-        .live       (live),
-        .permute    (permute),
-        .be         (be),
-        .vd         (vd),
-        .result     (result),
-        .kill       (kill),
-        .perm_res   (perm_res),
         .stage_be   (gold_be),
         .stage_data (gold_data),
-        .write_vd   (gold_vd)
+        .write_vd   (gold_vd),
+        .*
     );
 
     gate u_gate (
-        .clk        (clk),
-        .rst_n      (rst_n),
         .scan_en    (1'b0),
-        .live       (live),
-        .permute    (permute),
-        .be         (be),
-        .vd         (vd),
-        .result     (result),
-        .kill       (kill),
-        .perm_res   (perm_res),
         .stage_be   (gate_be),
         .stage_data (gate_data),
-        .write_vd   (gate_vd)
+        .write_vd   (gate_vd),
+        .*
     );
 
     // In reset and for two cycles after it nothing reads the byte enables:

@@ -19,25 +19,15 @@ module harness (
     end
 
     gold u_gold (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (1'b0),
-        .valid      (valid),
-        .find_first (find_first),
-        .ew         (ew),
-        .source     (source),
-        .scl_value  (gold_value)
+        .scan_en   (1'b0),
+        .scl_value (gold_value),
+        .*
     );
 
     gate u_gate (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (1'b0),
-        .valid      (valid),
-        .find_first (find_first),
-        .ew         (ew),
-        .source     (source),
-        .scl_value  (gate_value)
+        .scan_en   (1'b0),
+        .scl_value (gate_value),
+        .*
     );
 
     // The top takes scl_value into scl_data only at a scalar op's completion,

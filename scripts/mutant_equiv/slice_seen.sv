@@ -11,29 +11,17 @@ module harness (
     input        store_hit
 );
 
-    // reset tree of slice 0
+    // reset tree and clocks of slice 0
     wire [4:0] rst_n_tree;
     wire [4:0] hs_rst_n_tree;
     wire [4:0] ring_rst_n_tree;
     wire [4:0] ring_hs_rst_n_tree;
+    wire       clk_rise;
+    wire       ring_rise;
     reg        rst_n_q;
     reg        ring_hs_rst_n_q;
 
-    vrf_rst u_rst (
-        .clk                (clk),
-        .ring_clk           (ring_clk),
-        .rst_n              (rst_n),
-        .ring_rst_n         (ring_rst_n),
-        .rst_n_tree         (rst_n_tree),
-        .hs_rst_n_tree      (hs_rst_n_tree),
-        .ring_rst_n_tree    (ring_rst_n_tree),
-        .ring_hs_rst_n_tree (ring_hs_rst_n_tree),
-        .top_rst_early_n    (),
-        .top_rst_n          (),
-        .top_hs_rst_n       (),
-        .top_ring_rst_n     (),
-        .top_ring_hs_rst_n  ()
-    );
+    cluster_env u_env (.*);
 
     always @(posedge clk) begin
         rst_n_q <= rst_n_tree[0];
@@ -134,55 +122,6 @@ module harness (
         .inject_byte (gate_byte),
         .inject_tag  (gate_tag)
     );
-
-    // clock edges and ratio
-    reg        clk_q;
-    reg        ring_q;
-    reg        ring_seen;
-    reg  [2:0] clk_edges;
-    reg  [3:0] ring_edges;
-    reg  [3:0] core_apart;
-    reg  [3:0] ring_apart;
-    wire       clk_rise = clk && !clk_q;
-    wire       ring_rise = ring_clk && !ring_q;
-
-    always @($global_clock) begin
-        clk_q <= clk;
-        ring_q <= ring_clk;
-        if (ring_rise) begin
-            ring_seen <= 1'b1;
-            clk_edges <= 3'd0;
-        end else if (clk_rise && clk_edges != 3'd7) begin
-            clk_edges <= clk_edges + 3'd1;
-        end
-        if (ring_rise && ring_edges != 4'd15) begin
-            ring_edges <= ring_edges + 4'd1;
-        end
-        if (!ring_rst_n) begin
-            core_apart <= 4'd0;
-        end else if (ring_rise && core_apart != 4'd15) begin
-            core_apart <= core_apart + 4'd1;
-        end
-        if (!rst_n) begin
-            ring_apart <= 4'd0;
-        end else if (ring_rise && ring_apart != 4'd15) begin
-            ring_apart <= ring_apart + 4'd1;
-        end
-    end
-
-    // clock ratio and reset protocol, as for the status crossing
-    always @* begin
-        assume (clk_edges <= 3'd5);
-        if (ring_seen && ring_rise) begin
-            assume (clk_edges >= 3'd4);
-        end
-        if (ring_edges < 4'd8) begin
-            assume (!rst_n && !ring_rst_n);
-        end else begin
-            assume (rst_n || core_apart >= 4'd8);
-            assume (ring_rst_n || ring_apart >= 4'd8);
-        end
-    end
 
     // Whether a ring write that reaches the slice while the core is in reset,
     // or before iss_ready first rises after it, arms an injection is not

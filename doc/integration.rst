@@ -47,7 +47,10 @@ running. After that each may be asserted alone at any time. A core reset
 drops ops in flight, clears the register file to zero with good parity and
 keeps the ring registers. ``iss_ready`` is first high 41 cycles after the
 edge at which ``rst_n`` is first sampled high. A ring reset clears the
-control registers and disturbs no core traffic.
+control registers and disturbs no core traffic. A reset of a single cycle
+of its clock is enough for either one. A ring packet that is still on the
+ring when a ring reset reaches the nodes, four ring cycles after
+``ring_rst_n`` is first sampled low, can be cut, as the interface describes.
 
 Keep the two resets at least eight ``ring_clk`` cycles apart when each is
 asserted alone. An equivalence check of the status crossings found that two

@@ -179,9 +179,9 @@ The two long cases carry time limits of their own and run only when named.
 ``mask_hs_reset`` took 47 minutes on a quiet machine and 70.5 minutes beside
 a ``make signoff``, and a run with the harness before ``cluster_env.sv``,
 beside two other proofs and a ``make signoff``, stopped undecided at a
-75-minute limit. Its limit is therefore two hours. With that limit, the run
-at commit ``2ec58c2`` proved it in 100 minutes, beside the layout runs of
-the top, so the limit leaves little room on a busy machine. ``slice_seen`` expects NOT
+75-minute limit. A run at commit ``2ec58c2``, beside the layout runs of the
+top, proved it in 100 minutes, within the two hours it was then given. Its
+limit is now three hours. ``slice_seen`` expects NOT
 EQUIVALENT, because slice 8 is caught by a test (below), and took 10, 25.6
 and 15.5 minutes.
 

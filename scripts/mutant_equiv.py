@@ -55,7 +55,7 @@ CASES = {
         "harness": "mask_hs_reset.sv",
         "copies": [],
         "shared": {"vrf_rst": ["rtl/common/vrf_sync.sv", "rtl/top/vrf_rst.sv"]},
-        "timeout": 7200,
+        "timeout": 10800,
     },
     "slice_seen": {
         "module": "vrf_cdc_word",

@@ -105,3 +105,15 @@ These are not checks that fail, and are listed in the run records:
   cycles between them.
 - The register-file macro has a typical view only, so every timing, power
   and drop figure that involves it is an estimate.
+
+Found after the release
+-----------------------
+
+- With a core reset of a single cycle, ``iss_ready`` is high for one cycle
+  during the reset, and an op issued in that cycle is taken. Resets of two
+  cycles or more are correct. The ``core_reset`` run with resets of one,
+  two and three cycles fails on this release, with one error for each
+  one-cycle reset. The fix is in the RTL after the release (run record "RTL
+  freeze"), and the top with it has not been signed off yet.
+- Mask 109 was later proved equivalent in its cluster context, and the
+  top's two survivors as well (``runs/mutants.rst``).

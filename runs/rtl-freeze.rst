@@ -66,5 +66,8 @@ after the fix                     pass                        pass
 
 A sweep on copies of the bench, with all twelve resets of the run at 1, 2, 3,
 4 or 6 cycles and delayed by 0 to 5 or 8 cycles after the ring write,
-passed after the fix. Before it, only the one-cycle resets failed. The change touches the top alone, so the partitions were
-not rebuilt for it. The top is built again from RTL in run clean-5.
+passed after the fix. Before it, only the one-cycle resets failed.
+
+The change touches the top alone. In run clean-5 both partitions came out
+identical to clean-4, and the top, placed anew, has not closed since (run
+record "Closure of the top", "After the iss_ready fix").

@@ -54,3 +54,10 @@ release-0,huaihe_vrf,signoff run --release on clean-4's databases (stopped after
 release-1,vrf_slice,signoff run --release on clean-4's databases (SIGNOFF PASS; 28 checks),0.021,0,0.015,0,0,29597,8883,2de89ff,release-1.0.rst
 release-1,vrf_mask,signoff run --release on clean-4's databases (SIGNOFF PASS; 27 checks),0.013,0,0.006,0,0,11175,3245,2de89ff,release-1.0.rst
 release-1,huaihe_vrf,signoff run --release on clean-4's databases (SIGNOFF PASS; 31 checks; own checks pass),0.0466,0,0.0098,0,0,30096,64738,2de89ff,release-1.0.rst
+trial-5,huaihe_vrf,top with the iss_ready fix in the main build (failed: setup and 7 slew pins; flat timing SS hold -3.5 ps),-0.0266,-0.1578,0.0040,0,0,30358,64738,117d035,top-closure.rst
+eco-6a,huaihe_vrf,ECO variant on trial-5: 40 ps setup margin; setup repair again after hold; 15% early slice derate (failed: setup),-0.0680,-1.0467,0.0038,0,0,30495,64738,117d035,top-closure.rst
+eco-6b,huaihe_vrf,as eco-6a with 45% slew margin (failed: setup; flat timing SS hold +10.0 ps and FF +2.5 ps),-0.0304,-0.2425,0.0030,0,0,30663,64738,117d035,top-closure.rst
+eco-6c,huaihe_vrf,second ECO pass on eco-6b (stopped: EST-0104 in repair_design),,,,,,,,117d035,top-closure.rst
+clean-5,vrf_slice,make signoff from a clean checkout (SIGNOFF PASS; identical to clean-4),0.021,0,0.015,0,0,29597,8883,117d035,top-closure.rst
+clean-5,vrf_mask,make signoff from a clean checkout (SIGNOFF PASS; identical to clean-4),0.013,0,0.006,0,0,11175,3245,117d035,top-closure.rst
+clean-5,huaihe_vrf,top rebuilt from the clock tree with the new branch balance (SIGNOFF FAIL: setup; slew; record),-0.0750,-0.6653,0.0069,0,0,30103,64738,671f147,top-closure.rst

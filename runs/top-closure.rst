@@ -543,3 +543,93 @@ report of the top as insertion 658.0 to 769.9 ps and skew 111.9 ps on
 failure, and an SLVT share of 10.1% for the top (12.3% slice, 16.8% mask).
 The flat timing miss of route-5 is gone, and ``signoff/pending`` is empty
 from 0536bfa on.
+
+After the iss_ready fix
+-----------------------
+
+The fix for one-cycle core resets (run record "RTL freeze") adds one term
+to the reset of ``iss_ready`` in the top. Synthesis of the top changed, and
+global placement then put the strips and the crossbar differently, while
+both partitions came out identical to clean-4. The top has not closed again
+since. All runs below used eight threads.
+
+The first top with the fix (trial-5, the main build at ``117d035``) missed
+setup after its routed ECO::
+
+    timing_eco: routed: setup -38.4 ps, hold -83.5 ps, slew violations 23, clock pins over 62 ps: 52
+    timing_eco: after hold repair: setup -5.8 ps, hold 8.1 ps, slew violations 0, clock pins over 62 ps: 0
+    eco_route: setup -26.6 ps, hold 4.0 ps, slew violations 7
+
+Every failing path ran from ``u_xbar/wide_q`` to the permute result
+registers, and flat timing missed hold at SS by 3.5 ps on the permute
+outputs of the slices. The crossbar's gated load clock arrived 60 to 70 ps
+later than in clean-4. The branch balance of the tree builder measures the
+delay of one pad on each branch and then adds the rest of the shortfall in
+one step. On the two load-clock branches the first pad added far less than
+the later ones, and they ended at 790.8 and 800.6 ps against a target of
+729.4 ps. Pads cannot be removed afterwards. The balance now fills half of
+what is still short in each round, from the delay that the last pads added,
+and stops once a pad would overshoot by more than it gains. On the same
+placement the crossbar branches then came out between 718.6 and 738.8 ps,
+and the slow port skew of ``clk`` fell from 49.8 to 35.5 ps.
+
+Two ECO variants on trial-5's routed database did not help. Both raised the
+setup margin of the ECO's repair from 10 to 40 ps, repaired setup again
+after the hold repair, and took a 15% early derate on the slice arcs. One of
+them also kept 45% of the slew limit in hand. Their own timing promised
++40.8 ps, and the routed ECOs came out at -68.0 and -30.4 ps. The second
+one passed flat hold at SS (+10.0 ps) and FF (+2.5 ps). A second ECO pass
+on the rerouted database stopped in ``repair_design`` with EST-0104
+(inconsistent parasitics state). None of these settings were kept.
+
+Clean-5 is a clone of ``117d035`` with an empty build folder. Its ``make
+signoff`` signed off both partitions, identical to clean-4, and was stopped
+in the top's detailed routing once trial-5 had shown the miss. The clone
+was then moved to ``671f147``, which has the new balance, and ``make
+huaihe_vrf-signoff`` rebuilt the top from the clock tree on::
+
+    timing_eco: routed: setup -20.9 ps, hold -26.4 ps, slew violations 11, clock pins over 62 ps: 53
+    timing_eco: after hold repair: setup 12.7 ps, hold 8.0 ps, slew violations 0, clock pins over 62 ps: 0
+    eco_route: setup -75.0 ps, hold 6.9 ps, slew violations 7
+
+Sign-off failed two checks of the top::
+
+    fail slew/func/SS: 7 pins over; worst u_xbar/fanout_66/A 0.3291 ns (at most 0.32), u_xbar/_12599_/A 0.3227 ns (at most 0.32)
+    fail setup/func/SS: -0.075033 ns (at least 0), u_xbar/wide_q$_DFF_P_/QN to u_xbar/perm_res[2]$_DFF_P_/D; 28 of 9633 endpoints miss, by 0.6914 ns in all
+
+The balance now holds at the tree builder, but the routed top loses it
+again. On the failing path the load clock reaches ``wide_q`` at 743.8 ps
+and the send clock reaches ``perm_res[2]`` at 623.3 ps, a skew of 120 ps
+where the tree builder had 20 ps between the two branches. The ECO promised
++12.7 ps and lost 88 ps in ``eco_route.tcl``, which clears the wires of
+every net, the clock nets too, and routes all of them again. The seven
+slew violations sit on the same crossbar nets in trial-5 and clean-5. Both
+misses are listed in ``signoff/pending``.
+
+``make own-checks`` on clean-5's databases failed flat timing alone, on the
+same miss inside the top::
+
+    flat_timing: func SS setup WNS -75.0 ps TNS -671.4 ps, hold WNS 6.9 ps TNS 0.0 ps
+    flat_timing: func SS across partition boundaries: setup 43.7 ps, hold 16.4 ps
+    flat_timing: func FF setup WNS 237.0 ps TNS 0.0 ps, hold WNS 5.9 ps TNS 0.0 ps
+
+Flat hold passed in both modes at SS and FF. The four-state check, scan
+shift through every chain, the clock reports (``clk`` of the top 643.4 to
+750.7 ps, skew 107.3 ps), the floorplan checks and the SLVT share (9.9% in
+the top) passed.
+
+===========================  ==============  ==============  ==============
+Top                          clean-4         trial-5         clean-5
+===========================  ==============  ==============  ==============
+Setup at SS                  +46.6 ps        -26.6 ps        -75.0 ps
+Hold at SS                   +9.75 ps        +4.0 ps         +6.9 ps
+Crossbar load clocks, tree   733 / 761 ps    791 / 801 ps    739 / 723 ps
+Slew violations after ECO    0               7               7
+Flat timing, SS hold         +10.6 ps        -3.5 ps         +6.9 ps
+Wire                         468,723 um      not read        458,930 um
+===========================  ==============  ==============  ==============
+
+The next step is to keep the clock nets out of the ECO's reroute, or to
+repair the top again after it, so that the skew between the crossbar's
+gated clocks stays where the tree builder left it.
+

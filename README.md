@@ -15,11 +15,13 @@ mask partition (`vrf_mask`).
 
 ## Targets and results
 
-The figures come from run clean-4, one `make signoff` from a clean checkout
-of commit 50acbb4, unless the Run column names another. Bench figures come
-from the testbench on RTL and on the netlists in the sign-off runs. Timing, power and drop come from the routed layouts
-with extracted parasitics. The register-file macro has a typical-only view,
-and figures that involve it are estimates.
+The figures are those of release 1.0, from run clean-4, one `make signoff`
+from a clean checkout of commit 50acbb4, unless the Run column names
+another. The current commit differs in the top, which has not closed again
+since the iss_ready fix (see Status). Bench figures come from the testbench
+on RTL and on the netlists in the sign-off runs. Timing, power and drop come
+from the routed layouts with extracted parasitics. The register-file macro
+has a typical-only view, and figures that involve it are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,32 +57,39 @@ No target is set for the clock trees. The table gives `clk` at SS from
 
 ## Status
 
-Each level was signed off by `signoff run` on its routed GDS in both modes,
-`func` and `shift`, within one `make signoff` from a clean checkout of commit
-50acbb4 (run clean-4, `runs/top-closure.rst`). The call took three hours
-and ended with every level signed off and `make own-checks` passing.
+Release 1.0 is commit 2de89ff, the last state in which every level was
+signed off. One `make signoff` from a clean checkout of 50acbb4 (run
+clean-4) signed off each level in both modes, `func` and `shift`, and passed
+`make own-checks`, and `signoff run --release` passed every level on the
+checkout of 2de89ff (`runs/release-1.0.rst`).
+
+Release 1.0 has one known fault. With a core reset of a single cycle,
+`iss_ready` is high for one cycle during the reset, so an op issued then is
+taken. Resets of two cycles or more are correct. The fix is in the current
+RTL (`runs/rtl-freeze.rst`), and `core_reset` now tests resets of one, two
+and three cycles. It changed the placement of the top, and the top has not
+closed since. Run clean-5 (a clean checkout of 117d035, with the top rebuilt
+at 671f147) gave:
 
 | Level | Verdict | What fails |
 |---|---|---|
-| `vrf_mask` | **SIGNOFF PASS** | nothing |
-| `vrf_slice` | **SIGNOFF PASS** | nothing |
-| `huaihe_vrf` | **SIGNOFF PASS** | nothing |
+| `vrf_mask` | **SIGNOFF PASS** | nothing, database identical to clean-4 |
+| `vrf_slice` | **SIGNOFF PASS** | nothing, database identical to clean-4 |
+| `huaihe_vrf` | **SIGNOFF FAIL** | setup at SS -75.0 ps on 28 crossbar endpoints, 7 crossbar pins up to 329 ps against the 320 ps slew limit, and the record check on those figures |
 
-The own checks are the four-state reset check, flat timing of both levels in
-both modes at SS and FF, scan shift through all 47 chains, the clock reports,
-the floorplan checks and the SLVT share. `signoff/pending` is empty. Release
-1.0 is commit 2de89ff, on whose checkout `signoff run --release` gave
-SIGNOFF PASS for all three levels on clean-4's databases and `make
-own-checks` passed again (`runs/release-1.0.rst`).
+The failing items of the top are listed in `signoff/pending`, and the run
+record "Closure of the top" gives their cause. Of the own checks on
+clean-5's databases, only flat timing failed, on the same crossbar setup
+miss (-75.0 ps at SS in func mode). Flat hold passed at SS (+6.9 ps, +16.4
+ps across the partition boundaries) and FF (+5.9 ps), and the four-state
+check, scan shift through all 47 chains of the top and every partition
+chain, the clock reports, the floorplan checks and the SLVT share passed.
 
-Open items that do not fail a check are listed in the run records. One
-mutant of the mask's status crossing (mask 109) has neither a test nor a
-decided equivalence check, and a one-cycle core reset made the unmutated
-RTL fail a variant of the `core_reset` run for reasons not yet found
-(`runs/mutants.rst`). When `ld_take` and `ld_data`
-are both one cycle late, no port shows it (`runs/bus-latency.rst`). Every
-figure that rests on the register-file macro's typical-only view is an
-estimate.
+Open items that do not fail a check are listed in the run records. When
+`ld_take` and `ld_data` are both one cycle late, no port shows it
+(`runs/bus-latency.rst`). Every surviving mutant of the last runs has a test
+or a recorded equivalence proof (`runs/mutants.rst`). Every figure that
+rests on the register-file macro's typical-only view is an estimate.
 
 RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`).
 

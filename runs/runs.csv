@@ -61,3 +61,4 @@ eco-6c,huaihe_vrf,second ECO pass on eco-6b (stopped: EST-0104 in repair_design)
 clean-5,vrf_slice,make signoff from a clean checkout (SIGNOFF PASS; identical to clean-4),0.021,0,0.015,0,0,29597,8883,117d035,top-closure.rst
 clean-5,vrf_mask,make signoff from a clean checkout (SIGNOFF PASS; identical to clean-4),0.013,0,0.006,0,0,11175,3245,117d035,top-closure.rst
 clean-5,huaihe_vrf,top rebuilt from the clock tree with the new branch balance (SIGNOFF FAIL: setup; slew; record),-0.0750,-0.6653,0.0069,0,0,30103,64738,671f147,top-closure.rst
+eco-6d,huaihe_vrf,ECO on clean-5 keeping the wires of untouched clock nets in the reroute (stopped: DRT-0206 in detailed routing),,,,,,,,671f147,top-closure.rst

@@ -629,7 +629,12 @@ Flat timing, SS hold         +10.6 ps        -3.5 ps         +6.9 ps
 Wire                         468,723 um      not read        458,930 um
 ===========================  ==============  ==============  ==============
 
-The next step is to keep the clock nets out of the ECO's reroute, or to
-repair the top again after it, so that the skew between the crossbar's
-gated clocks stays where the tree builder left it.
+A trial on clean-5's routed database (eco-6d) kept the wires of the 392
+clock nets that the ECO had not touched and cleared the rest. Detailed
+routing then stopped with DRT-0206 (connectivity check) on a net between
+two pads of the ``strip_gap`` branch. We did not find out why that net
+failed. The next step is to keep the clock routes through the reroute in a
+way the detailed router accepts, or to repair the top again after it, so
+that the skew between the crossbar's gated clocks stays where the tree
+builder left it.
 

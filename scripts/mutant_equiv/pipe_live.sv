@@ -23,35 +23,17 @@ module harness (
     wire [6:1]        readable;
 
     gold u_gold (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .live       (live),
-        .permute    (permute),
-        .be         (be),
-        .vd         (vd),
-        .result     (result),
-        .kill       (kill),
-        .perm_res   (perm_res),
         .stage_be   (gold_be),
         .stage_data (gold_data),
-        .write_vd   (gold_vd)
+        .write_vd   (gold_vd),
+        .*
     );
 
     gate u_gate (
-        .clk        (clk),
-        .rst_n      (rst_n),
-        .scan_en    (scan_en),
-        .live       (live),
-        .permute    (permute),
-        .be         (be),
-        .vd         (vd),
-        .result     (result),
-        .kill       (kill),
-        .perm_res   (perm_res),
         .stage_be   (gate_be),
         .stage_data (gate_data),
-        .write_vd   (gate_vd)
+        .write_vd   (gate_vd),
+        .*
     );
 
     // The slice drives be as be_ex & {16{live_ex}}.

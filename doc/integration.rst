@@ -47,8 +47,11 @@ running. After that each may be asserted alone at any time. A core reset
 drops ops in flight, clears the register file to zero with good parity and
 keeps the ring registers. ``iss_ready`` is first high 41 cycles after the
 edge at which ``rst_n`` is first sampled high. A ring reset clears the
-control registers and disturbs no core traffic. A reset of a single cycle
-of its clock is enough for either one. A ring packet that is still on the
+control registers and disturbs no core traffic. A ring reset of a single
+ring cycle is enough. In release 1.0 a core reset must last at least two
+``clk`` cycles, because with one cycle ``iss_ready`` is high for one cycle
+during the reset. The RTL after the release is correct for a single cycle,
+but its top has not been signed off yet. A ring packet that is still on the
 ring when a ring reset reaches the nodes, four ring cycles after
 ``ring_rst_n`` is first sampled low, can be cut, as the interface describes.
 

@@ -448,11 +448,8 @@ proc clock_tree::report {title} {
 
 # Branch balance
 #
-# Pads go just ahead of the tap buffer of each branch. Each round measures
-# the delay that one pad added to a branch, and the next round fills half of
-# what is still short. A pad cannot be taken out again, and the first pad of
-# a branch can add much less than the later ones, so a branch filled in one
-# step from the first measurement overshoots the target.
+# Pads go just ahead of the tap buffer of each branch. The first pad of a
+# branch measures the delay that one pad adds there.
 proc clock_tree::balance {tolerance} {
     variable branches
     variable pad_cell
@@ -465,7 +462,7 @@ proc clock_tree::balance {tolerance} {
     set worth [dict create]
     set pending [dict create]
     set added 0
-    for {set round 0} {$round < 8} {incr round} {
+    for {set round 0} {$round < 6} {incr round} {
         set changed 0
         dict for {group figure} $figures {
             set short [expr {$target - [lindex $figure 0]}]
@@ -474,10 +471,8 @@ proc clock_tree::balance {tolerance} {
             }
             if {![dict exists $worth $group]} {
                 set count 1
-            } elseif {$short < [dict get $worth $group] / 2} {
-                continue
             } else {
-                set count [expr {max(1, int(round($short / [dict get $worth $group] / 2)))}]
+                set count [expr {max(1, int($short / [dict get $worth $group]))}]
             }
             set tap_buffer [$block findInst [dict get $branches $group tap_buffer]]
             set input [[[$tap_buffer findITerm A] getNet] getName]
@@ -503,7 +498,9 @@ proc clock_tree::balance {tolerance} {
         set figures [latencies]
         dict for {group before} $pending {
             lassign $before time count
-            dict set worth $group [expr {max(5e-12, ([lindex [dict get $figures $group] 0] - $time) / $count)}]
+            if {![dict exists $worth $group]} {
+                dict set worth $group [expr {max(5e-12, ([lindex [dict get $figures $group] 0] - $time) / $count)}]
+            }
         }
         set pending [dict create]
     }

@@ -1,9 +1,9 @@
 // Carries a word from one clock domain to another with a toggle handshake.
-// The source holds the word in a register and toggles a request. The
+// The source holds the word in a register and toggles a request; the
 // destination synchronizes the request, captures the word and returns the
 // toggle as an acknowledge. A new transfer starts as soon as the acknowledge
-// is back, which keeps the copy following the source word and loads it again
-// after a reset of either side without depending on history.
+// is back, so the copy follows the source word continuously and is loaded
+// again after a reset of either side without depending on history.
 module vrf_cdc_word #(
     parameter int W = 16
 ) (
@@ -47,8 +47,8 @@ module vrf_cdc_word #(
         .q   (req_sync)
     );
 
-    // In reset the destination follows the request without capturing. A
-    // transfer in flight then completes and no false edge appears at release.
+    // In reset the destination follows the request without capturing, so a
+    // transfer in flight completes and no false edge appears at release.
     always_ff @(posedge dst_clk) begin
         if (!dst_rst_n) begin
             seen <= req_sync;

@@ -1,7 +1,7 @@
-// One node of the configuration ring. A 4-bit stage register passes each
-// nibble on, and a packet addressed to this node reads or writes its control
-// or status register. The control register lives on ring_clk with a copy on
-// clk. The status value is counted on clk and copied to ring_clk.
+// One node of the configuration ring. A 4-bit stage register passes every
+// nibble; a packet addressed to this node reads or writes its control or
+// status register. The control register lives on ring_clk and its copy on
+// clk; the status value is counted on clk and copied to ring_clk.
 module vrf_ring_node #(
     parameter logic [14:0] CTRL_BITS = 15'h7fff
 ) (
@@ -36,9 +36,9 @@ module vrf_ring_node #(
     logic        stat_loaded;
     // verilator lint_on UNUSEDSIGNAL
 
-    // Packet position and addressing. Only a first nibble has bit 3 set. A
-    // node that leaves reset in the middle of a packet cannot take one of its
-    // data nibbles for a start.
+    // Packet position and addressing. Only a first nibble has bit 3 set, so
+    // a node that leaves reset in the middle of a packet never takes one of
+    // its data nibbles for a start.
     always_ff @(posedge ring_clk) begin
         if (!ring_rst_n) begin
             pos <= POS_IDLE;
@@ -60,9 +60,9 @@ module vrf_ring_node #(
         end
     end
 
-    // Read data is taken as a snapshot when the command nibble passes, to
-    // avoid a torn value when the status copy changes during the packet. A
-    // write collects its three-bit pieces in the same register.
+    // Read data is taken as a snapshot when the command nibble passes, so a
+    // status copy that changes during the packet is never torn. A write
+    // collects its three-bit pieces in the same register.
     always_ff @(posedge ring_clk) begin
         if (pos == POS_CMD) begin
             shift <= {2'b00, ring_in[1] ? stat_ring : ctrl_ring};
@@ -87,7 +87,7 @@ module vrf_ring_node #(
         ring_out <= nibble;
     end
 
-    // control register, bit 15 toggles on each write
+    // control register, bit 15 toggles on every write
     assign ctrl_next = {~ctrl_ring[15], shift[17:3] & CTRL_BITS};
 
     always_ff @(posedge ring_clk) begin

@@ -1,4 +1,5 @@
-// Two-flop synchronizer, no reset
+// Two-flop synchronizer. No reset, so a lone reset of either domain never
+// disturbs a crossing in flight.
 module vrf_sync (
     input  logic clk,
     input  logic d,
@@ -8,8 +9,6 @@ module vrf_sync (
     logic meta;
     logic stable;
 
-    // There is no reset, to avoid disturbing a crossing in flight when one
-    // domain alone is reset.
     always_ff @(posedge clk) begin
         meta <= d;
         stable <= meta;

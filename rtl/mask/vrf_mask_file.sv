@@ -14,8 +14,8 @@ module vrf_mask_file #(
     output logic [63:0] read_data_b
 );
 
-    // write_en is low for a tag at or above MASK_REGS. Such a write is
-    // dropped and not forwarded.
+    // write_en is low for a tag at or above MASK_REGS, so such a write is
+    // dropped and never forwarded.
 
     logic [MASK_REGS-1:0][63:0] word;
     logic [63:0]                load_data;

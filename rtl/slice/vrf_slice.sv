@@ -1,7 +1,7 @@
-// Lane slice s holds bytes 16s to 16s+15 of each vector register, with the
+// Lane slice: bytes 16s to 16s+15 of every vector register, with the
 // operand slots, the ALU, the write pipeline, the load buffer and ring node
-// 2+s. It follows the scheduler commands cycle by cycle and takes no
-// decision of its own. Operand slots capture in RD, the op executes in EX
+// 2+s. The slice follows the scheduler's commands cycle by cycle and takes
+// no decision of its own. Operand slots capture in RD, the op executes in EX
 // and its result moves through S1 to S6, of which S5 writes the macros.
 module vrf_slice (
     input  logic         clk,
@@ -241,7 +241,7 @@ module vrf_slice (
         end
     end
 
-    // status count of parity errors
+    // status: ops with a parity error, saturating
     always_ff @(posedge clk) begin
         if (!rst_n_q) begin
             error_count <= '0;

@@ -1,8 +1,8 @@
 // Vector ALU of one slice: add, subtract, logic, minimum and maximum, shifts
 // and compares on 128 bits, for element widths 8 to 64. The opcode is decoded
-// in RD into registers, and the EX path runs from the operand registers
+// in RD into registers, so the EX path runs from the operand registers
 // through one adder or shifter and a one-hot result select. Each 64-bit half
-// adds in one 72-bit prefix adder with a spacer bit above each byte, which
+// adds in one 72-bit prefix adder with a spacer bit above every byte, which
 // kills, passes or injects the carry as the element width requires.
 module vrf_slice_alu (
     input  logic         clk,

@@ -1,8 +1,8 @@
-// Parity error injection of a slice. Each ring write toggles bit 15 of the
-// control register, and a change of that bit in the core copy arms one
+// Parity error injection of a slice. Every ring write toggles bit 15 of the
+// control register, so a change of that bit in the core copy arms one
 // injection of the mode in bits 1:0. The first load of the copy after a core
-// reset only takes the bit as reference, to avoid arming again an injection
-// that was armed before the reset.
+// reset only takes the bit as reference, so an injection armed before the
+// reset is not armed again by the reload.
 module vrf_slice_inject (
     input  logic        clk,
     input  logic        rst_n,
@@ -49,7 +49,7 @@ module vrf_slice_inject (
         end
     end
 
-    // read path, next macro read of the tag row
+    // read path: fires on the next macro read of the tag's row
     assign read_fired = read_armed && rd_en[tag_bank] && rd_row[5 * tag_bank +: 5] == inject_tag[6:2];
 
     always_ff @(posedge clk) begin

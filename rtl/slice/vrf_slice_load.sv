@@ -1,7 +1,7 @@
 // Nine-entry load FIFO and the load write register of a slice. A word is
-// pushed when its notice is registered and popped nine cycles later. At most
-// nine words wait, and a push and a pop can meet in one cycle. The pointers
-// are one-hot, which makes the pop a plain AND-OR.
+// pushed when its notice is registered and popped nine cycles later, so at
+// most nine words wait and a push and a pop can meet in one cycle. The
+// pointers are one-hot, which makes the pop a plain AND-OR.
 module vrf_slice_load (
     input  logic         clk,
     input  logic         rst_n,

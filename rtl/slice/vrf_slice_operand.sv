@@ -1,7 +1,7 @@
 // One operand slot of a slice. Each byte comes from the lowest write-pipeline
 // offset whose hit bit and byte enable are both set, or else from the SRAM
 // bank that the slot reads, with its odd parity checked. The selects come
-// from registers only. The late SRAM data then passes just the bank mux, the
+// from registers only, so the late SRAM data passes just the bank mux, the
 // parity tree and the byte mux, and the EX result of offset 0 just one AND-OR
 // and the byte mux.
 module vrf_slice_operand (

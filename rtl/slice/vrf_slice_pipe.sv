@@ -1,6 +1,6 @@
 // Write pipeline S1 to S6 of a slice. S3 takes the permute result in place
-// of the ALU result and clears the byte enables of a killed op. S3 to S6 then
-// neither write nor forward a killed result. S5 drives the macro write pins
+// of the ALU result and drops the byte enables of a killed op, so S3 to S6
+// never write or forward a killed result. S5 drives the macros' write pins
 // and S6 only serves the bypass.
 module vrf_slice_pipe (
     input  logic                clk,

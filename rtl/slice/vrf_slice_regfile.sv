@@ -31,7 +31,7 @@ module vrf_slice_regfile (
     logic [15:0] op_parity;
     logic [15:0] load_parity;
 
-    // Zero fill after reset, one row of each macro per cycle. Zero data
+    // Zero fill after reset, one row of every macro per cycle. Zero data
     // with odd parity stores a parity bit of 1.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -64,7 +64,7 @@ module vrf_slice_regfile (
         logic [15:0]  write_parity;
         logic [4:0]   write_row;
 
-        // Write pin mux. A load and an op do not share a bank at one edge.
+        // write pin mux; loads and ops never share a bank at one edge
         assign load_sel = load_valid && load_vd[1:0] == 2'(b) && !init_active;
         assign op_sel = op_vd[1:0] == 2'(b) && !init_active;
         assign write_be = {16{init_write || load_sel}} | (op_be & {16{op_sel}});
@@ -80,7 +80,7 @@ module vrf_slice_regfile (
             logic [45:0] rdata;
             // verilator lint_on UNUSEDSIGNAL
 
-            // byte interleave, columns 36 to 45 unused
+            // byte interleave; columns 36 to 45 stay unused
             for (genvar j = 0; j < 4; j++) begin : g_column
                 for (genvar k = 0; k < 8; k++) begin : g_bit
                     assign wdata[4 * k + j] = write_data[8 * (4 * m + j) + k];

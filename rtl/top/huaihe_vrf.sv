@@ -1,10 +1,6 @@
-// Huaihe-VRF cluster top. The issue register takes micro-ops from iss_uop,
-// and the scheduler starts their register reads and commands the four lane
-// slices, the mask partition and the permute crossbar cycle by cycle until
-// each op completes on cmp_valid. Load data passes on the load-return bus
-// through three stations, and the slices take their bytes at the middle one.
-// Ring node 0 heads the configuration ring, which continues through the mask
-// partition and the slices.
+// Huaihe-VRF cluster top: issue, scheduler, completion, permute crossbar,
+// load-bus stations and ring node 0 around four lane slices and the mask
+// partition.
 module huaihe_vrf (
     input  logic         clk,
     input  logic         rst_n,

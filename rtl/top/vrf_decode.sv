@@ -73,8 +73,8 @@ module vrf_decode (
     assign write_vd = two_source || one_source || splat || select || permute;
     assign masked = predicated && write_vd;
 
-    // Mask tags of 40 and above read as zero and are not written. They take
-    // no part in the scoreboard.
+    // Mask tags of 40 and above read as zero and are never written, so they
+    // take no part in the scoreboard.
     assign write_mask = (compare || mask_logic) && !mdst_high;
 
     // read cycle of each slot, vs1 always first
@@ -113,8 +113,8 @@ module vrf_decode (
     assign cycles[1] = last_cycle == 2'd1;
     assign cycles[2] = last_cycle == 2'd2;
 
-    // Scoreboard windows. A permute result must be in S3 when it is read. A
-    // slot read j cycles after the first read is blocked by permutes up to
+    // Scoreboard windows. A permute result must be in S3 when it is read, so
+    // a slot read j cycles after the first read is blocked by permutes up to
     // 3 - j cycles past DA. A mask writer blocks while its MW would fall after
     // our RA, which is up to 4 - k cycles past DA for k read cycles.
     assign perm_window1 = !use_slot[1] ? 3'b000 : late2 ? 3'b011 : 3'b111;

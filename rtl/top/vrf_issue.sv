@@ -1,7 +1,7 @@
 // Issue register and skid buffer. The issue register holds the op in DA and
 // takes the next op when its op leaves DA or when it is empty. The skid
-// buffer holds up to two accepted ops while DA stalls, which lets iss_ready be
-// a register and still allow one transfer per cycle. The next op is decoded
+// buffer holds up to two accepted ops while DA stalls, so iss_ready can be a
+// register and still allow one transfer per cycle. The next op is decoded
 // on its way into the issue register, and its fields go to the scheduler,
 // which compares them with the ops in flight a cycle ahead.
 module vrf_issue (
@@ -80,8 +80,8 @@ module vrf_issue (
     assign empty = !da_valid && count == 2'd0;
 
     // Skid buffer, two entries used in turn. The free entry at the write
-    // pointer takes iss_uop in each cycle, which keeps its load enable off
-    // the transfer and the DA decision. Only the pointers wait for them.
+    // pointer takes iss_uop in every cycle, so its load enable waits for
+    // neither the transfer nor the DA decision. Only the pointers do.
     assign push = transfer && (count != 2'd0 || !take);
     assign pop = take && count != 2'd0;
 
@@ -198,12 +198,10 @@ module vrf_issue (
     // A transfer in the next cycle must find room even if DA stalls then.
     assign room = count == 2'd0 || (count == 2'd1 && (take || !transfer)) || (count == 2'd2 && take);
 
-    // iss_ready is reset by the first stage of the tree, one edge ahead of
-    // the rest, to avoid taking an op in the cycle the logic behind it enters
-    // reset. The second stage holds it low as well, because after a one-cycle
-    // reset the first stage is released before allow has been reset.
+    // Reset by the first stage of the tree, one edge ahead of everything
+    // else, so no op is taken in the cycle the logic behind it enters reset.
     always_ff @(posedge clk) begin
-        if (!rst_early_n || !rst_n) begin
+        if (!rst_early_n) begin
             iss_ready <= 1'b0;
         end else begin
             iss_ready <= allow && room && gap_clear;

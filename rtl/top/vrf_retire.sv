@@ -43,7 +43,7 @@ module vrf_retire (
 
     assign scl_data = {1'b0, scalar_word};
 
-    // node 0 status, retried completions
+    // status of node 0: completions with cmp_retry, saturating
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             killed <= 16'd0;

@@ -1,9 +1,9 @@
 // Reset synchronizers and the first stage of the reset tree. Each reset is
-// synchronized on its clock and registered once per destination (index 0 to
-// 3 for the slices, 4 for the mask partition, and the top), and each
+// synchronized on its own clock and registered once per destination (index
+// 0 to 3 for the slices, 4 for the mask partition, and the top), and every
 // destination registers it once more. The handshake resets are asserted only
-// while both resets are, to avoid cutting a crossing in flight when one
-// domain alone is reset.
+// while both resets are, so a lone reset of one domain never cuts a crossing
+// in flight.
 module vrf_rst (
     input  logic       clk,
     input  logic       ring_clk,
@@ -63,9 +63,9 @@ module vrf_rst (
 
     // Ring reset release, staggered along the ring. Each node leaves reset
     // when the first nibble that entered ring_in after the release reaches
-    // it. A packet that started earlier then passes all nodes unserved. A
-    // node p places after node 0 is released p ring cycles after it, while
-    // assertion reaches all nodes at once.
+    // it, so a packet that started earlier passes every node unserved. A node
+    // p places after node 0 is released p ring cycles after it, while
+    // assertion reaches every node at once.
     always_ff @(posedge ring_clk) begin
         ring_late <= {ring_late[4:1], ring_sync};
     end
@@ -107,7 +107,7 @@ module vrf_rst (
         top_ring_hs_early_n <= ring_hs;
     end
 
-    // second stage for the top logic
+    // second stage of the top's own logic
     always_ff @(posedge clk) begin
         top_rst_n <= top_rst_early_n;
         top_hs_rst_n <= top_hs_early_n;

@@ -2,7 +2,7 @@
 // and its permute sources are clear, reads one register per bank per cycle
 // and leaves DA with its last read. The ops of the last seven cycles give the
 // bypass hits and hazards and carry each op to completion. A parity error
-// kills the op in KL and all younger ops, and iss_ready stays low until the
+// kills the op in KL and every younger op, and iss_ready stays low until the
 // pipeline has drained.
 module vrf_sched (
     input  logic             clk,
@@ -148,9 +148,9 @@ module vrf_sched (
     assign source[2] = da_vs3;
 
     // Hazard compares, one cycle ahead. The op in DA next cycle is compared
-    // with the ops that will then be 1 to 3 cycles past DA, which are the op
-    // in DA now and the first two history entries. An op that stays in DA
-    // shifts its results instead.
+    // with the ops that will then be 1 to 3 cycles past DA: the op in DA now
+    // and the first two history entries. An op that stays in DA shifts its
+    // own results instead.
     assign vd_ahead[1] = da_vd;
     assign vd_ahead[2] = hist_vd[1];
     assign vd_ahead[3] = hist_vd[2];
@@ -198,7 +198,7 @@ module vrf_sched (
     // A predicated write leaves its disabled bytes to the SRAM, and a read
     // latched at the edge of that write gets the whole row undefined. The read
     // issued j cycles after the start meets the writer that left DA 7 - j
-    // cycles before it. Such an op starts a cycle later.
+    // cycles before it, so such an op starts a cycle later.
     always_comb begin
         collide = da_use[0] && hist_masked[7] && hist_vd[7] == da_vs1;
         if (da_late2) begin
@@ -248,8 +248,7 @@ module vrf_sched (
     assign go = start || reading;
     assign cap = go ? match : 3'b000;
 
-    // Rows of one bank are ORed, because a bank reads one register a cycle
-    // and a register named twice is read once.
+    // A register named twice is read once, so rows of one bank never differ.
     always_comb begin
         for (int b = 0; b < 4; b++) begin
             bank_plan[b] = 1'b0;
@@ -265,8 +264,8 @@ module vrf_sched (
 
     assign bank_read = go ? bank_plan : 4'b0000;
 
-    // Bypass hits. The op that left DA a cycles ago sits at offset a - 1
-    // when this read reaches RD.
+    // bypass hits: the op that left DA a cycles ago sits at offset a - 1
+    // when this read reaches RD
     always_comb begin
         for (int s = 0; s < 3; s++) begin
             for (int o = 0; o < 7; o++) begin
@@ -329,8 +328,8 @@ module vrf_sched (
         notice_vd <= {notice_vd[7:0], ld_side[8:2]};
     end
 
-    // Kill and flush. Each kill copy takes the slice flags through a single
-    // OR to keep the path from perr short.
+    // Kill and flush. Every kill copy takes the slices' flags through a
+    // single OR, so the path from perr stays short.
     assign error = |perr && hist_valid[4];
     assign kill_next = error || flush;
     assign drained = issue_empty && hist_valid == '0;
@@ -371,9 +370,9 @@ module vrf_sched (
 
     assign allow = init_done && loaded_all && !error && (!flush || drained);
 
-    // Per-slice command registers. Each slice and the mask partition get a
-    // copy placed near their pins, and keep stops synthesis from merging the
-    // copies back into one driver.
+    // Per-slice command registers. Each slice and the mask partition get
+    // their own copy, placed near their pins, and keep stops synthesis from
+    // merging the copies back into one driver.
     for (genvar s = 0; s < 4; s++) begin : g_slice
         (* keep *)
         always_ff @(posedge clk) begin

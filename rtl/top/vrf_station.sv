@@ -1,4 +1,6 @@
-// Load-return bus station, no reset
+// One station of the load-return bus. The valid bit is registered in every
+// cycle and the rest of the word only with a valid word, so the rest holds
+// the last valid word. There is no reset, so words pass through a reset.
 module vrf_station (
     input  logic         clk,
     input  logic         scan_en,
@@ -12,12 +14,10 @@ module vrf_station (
     logic         valid;
     logic [574:0] word;
 
-    // There is no reset, to let load words pass through a reset.
     always_ff @(posedge clk) begin
         valid <= side_in[0];
     end
 
-    // rest of the word, held until the next valid word
     vrf_cg u_cg (
         .clk     (clk),
         .en      (side_in[0]),

@@ -1,8 +1,8 @@
 // Permute crossbar. The operands of a permute are registered in its EX
 // cycle, one 16:1 select of 32-bit elements runs in KL and the result is
-// registered for the slices. For 64-bit elements the select moves pairs.
-// Both halves of result element j follow the index in the low half, and the
-// low index bit comes from the position of the half.
+// registered for the slices. For 64-bit elements the select moves pairs: both
+// halves of result element j follow the index in the low half, and the low
+// index bit comes from the half's own position.
 module vrf_xbar (
     input  logic         clk,
     input  logic         scan_en,

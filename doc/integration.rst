@@ -38,8 +38,11 @@ Clocks and resets
 -----------------
 
 ``clk`` (900 MHz) and ``ring_clk`` (200 MHz) are asynchronous. All crossings
-between them are inside the cluster, in its synchronizers, and the chip
-needs no relation between the two.
+between them are inside the cluster, in its synchronizers. The figures of
+the interface hold with ``clk`` at 900 MHz and ``ring_clk`` at 200 MHz, with
+any phase between them, and other frequencies are not specified.
+``ring_clk`` may stop while the core runs. The core copies then keep their
+values, and the ring resumes when the clock runs again.
 
 Both resets are synchronized inside the cluster. At power-up both must be
 asserted together for at least eight ``ring_clk`` cycles with both clocks
@@ -70,8 +73,8 @@ What the core must do
   sources in one bank cost one cycle. The sustained rate of one op per cycle
   holds only for ops whose sources lie in distinct banks.
 - Issue a reader of a vector load's destination at least 11 cycles after the
-  load word was on ``ldi_*``, and issue no writer of that register in that
-  time.
+  load word was on ``ldi_*`` (cycle *e*), and let no op write that register
+  from cycle *e* to edge *e+12*, including one accepted before the word.
 - Predicated ops write in place. A predicated op must name as ``vd`` the
   register that holds the bytes to be kept.
 - On ``cmp_retry``, reissue that op and each op accepted after it, in order,
@@ -86,7 +89,10 @@ The ring has six nodes: the top (node 0), the mask partition (node 1) and
 slices 0 to 3 (nodes 2 to 5), visited in the order 0, 1, 2, 3, 5, 4. A packet
 takes seven ``ring_clk`` cycles from ``ring_in`` to ``ring_out``. The ring
 controller of the chip should keep the ring idle for four cycles after
-``ring_rst_n`` rises. Earlier packets pass unserved.
+``ring_rst_n`` rises. Earlier packets pass unserved. A ring reset clears the
+ring-side copies of the status registers, which hold the count again within
+eight cycles after those four, so a status read sent within twelve cycles
+after ``ring_rst_n`` rises can return zero.
 
 Scan
 ----

@@ -46,8 +46,8 @@ Port               Dir    Width  Description
 Each output is driven by a register, except ``scan_out`` in shift mode.
 ``scl_valid``, ``scl_data``, ``cmp_valid``, ``cmp_rob`` and ``cmp_retry`` are
 registers of the completion stage. ``scl_data`` holds its last value while
-``scl_valid`` is low, and is zero after a core reset until the first scalar
-result.
+``scl_valid`` is low, and is zero from cycle *j+5* of a core reset until the
+first scalar result.
 
 Micro-op
 --------
@@ -169,7 +169,8 @@ c+9    WB      register write (at edge c+9), completion, scalar result
 each cycle. The cluster accepts at least 64 consecutive ops without dropping
 ``iss_ready`` when each op reads its registers from distinct banks, no vector
 load meets its write slot, no mask or permute dependency is closer than
-stated below, and no op is killed.
+stated below, no read falls at the edge of a predicated write of its
+register, and no op is killed.
 
 **Read after write.** Each read returns, byte by byte, the value written by
 the youngest older op that wrote that byte, whatever the distance between
@@ -182,7 +183,8 @@ written at the same edge.
 
 A read of the result of a permute waits until the permute is three cycles
 past EX. A consumer accepted four or more cycles after an unstalled permute
-does not stall, and a nearer one stalls until then.
+does not stall, and a nearer one stalls until then. The wait holds even
+when a younger op writes the register again.
 
 **Register banks.** Vector register *p* lives in bank ``p[1:0]``. Each bank
 has one read port. The sources of an op that are distinct registers in one
@@ -198,6 +200,7 @@ in the same cycle as the write of that mask gets the new value. An op
 accepted four or more cycles after an unstalled compare or mask logic op
 therefore sees its mask without a stall. One accepted one to three cycles
 after it waits in DA until its RA falls in or after the MW of the writer.
+A mask tag of 40 or more makes no op wait.
 
 Vector loads
 ------------
@@ -240,7 +243,8 @@ mask register and no scalar result, and completes with ``cmp_retry`` set.
 Once op *A* is killed, each op accepted after *A* is also killed and
 completes with ``cmp_retry`` set, and ``iss_ready`` is low from cycle *c+6*
 (with *c* the transfer cycle of an unstalled *A*) until all accepted ops
-have completed. None of these ops changes any register. The register file
+have completed, and is high again from the cycle after the last of them
+completes. None of these ops changes any register. The register file
 and masks therefore hold the state from before *A*, and the core issues *A*
 and the ops after it again in order. A stored error fails again on each
 retry. The core
@@ -267,11 +271,12 @@ Let ``rst_n`` be sampled high first at edge *k*. The register file is then
 initialized, and ``iss_ready`` is first high in cycle *k+41*, when the first
 op can be accepted. This holds when ``ring_clk`` runs and ``ring_rst_n`` has
 been high for at least eight ring cycles. Otherwise ``iss_ready`` rises at
-the first edge at which all control copies have been loaded, and with
-``ring_clk`` stopped it stays low until the clock runs again. A core reset
-leaves the ring registers as they are, and the cluster reloads its copies
-of them before ``iss_ready`` rises. The load-return bus
-passes words through the whole reset.
+*k+41* or at the first edge at which all control copies have been loaded,
+whichever is later, and with ``ring_clk`` stopped it stays low until the clock
+runs again. The copies load the reset values while ``ring_rst_n`` is low. A
+core reset leaves the ring registers as they are, and the cluster reloads its
+copies of them before ``iss_ready`` rises. The load-return bus passes words
+through the whole reset.
 
 **Ring reset.** Let ``ring_rst_n`` be sampled low first at ``ring_clk`` edge
 *j*, and high first at edge *k*. Control registers are reset to zero. All
@@ -298,7 +303,10 @@ sent in cycle *k+1* can be cut. From three cycles of reset on, a packet sent
 in cycle *k+1* passes unchanged.
 
 Traffic on the core side goes on during a ring reset. The core copies take
-the reset values within eight ring cycles after *k+4*.
+the reset values within eight ring cycles after *k+4*. A ring reset clears
+the ring-side copies of the status registers, which hold the count again
+within eight ring cycles after *k+4*, so a status read sent before *k+12*
+can return zero.
 
 Configuration ring
 ------------------
@@ -342,13 +350,22 @@ Node    Control                         Status
 ======  ==============================  ======================================
 0 top   [3:0] issue gap: after each     ops killed (completions with
         transfer, ``iss_ready`` stays   ``cmp_retry``), saturating at 0xFFFF
-        low for this many cycles
+        low for this many cycles.
+        The gap after a transfer is
+        the value that the copy holds
+        in the cycle of that transfer
 1 mask  [0] predication off: masked     mask register writes, saturating
-        ops write every byte
+        ops write every byte and keep
+        their waits
 2-5     [1:0] injection: 0 off, 1       ops of this slice with a parity
 slice   read path, 2 stored, 3 off;     error, saturating
         [5:2] byte *b*; [12:6] tag *t*
 ======  ==============================  ======================================
+
+A core reset clears the counts and a ring reset keeps them. Node 1 counts
+the mask writes that are neither dropped nor killed. A slice counts each op
+that takes a byte with a parity error from the SRAM, including one that a
+flush kills.
 
 Slice *s* covers bytes 16\ *s* to 16\ *s*\ +15 of each register, so byte
 *b* of slice *s* is register byte 16\ *s*\ +\ *b*.
@@ -356,15 +373,18 @@ Slice *s* covers bytes 16\ *s* to 16\ *s*\ +15 of each register, so byte
 **Error injection.** A ring write that sets the injection field arms one
 injection in that slice. Read path: the next SRAM read of register *t* in that
 slice returns byte *b* with its parity bit inverted, so the op that takes that
-byte from the SRAM is killed, and its retry passes. Stored: the next write of
-register *t* that enables byte *b* stores that byte with its parity bit
-inverted, and each later op that reads the byte from the SRAM is killed,
-until another write of the byte. An injection fires once. Another ring write to the
-control register arms it again. After a core reset an injection that was
+byte from the SRAM is killed, and its retry passes. The next read of register
+*t* fires the injection, also when that read takes byte *b* from the bypass,
+and then it kills nothing. Stored: the next write of register *t* that enables
+byte *b* stores that byte with its parity bit inverted, and each later op that
+reads the byte from the SRAM is killed, until another write of the byte. An
+injection fires once. Another ring write to the control register arms it
+again. Each ring write replaces an injection that has not fired, so a write
+with the field at 0 or 3 cancels it. After a core reset an injection that was
 armed before the reset is not armed. Whether a ring write that reaches the
 slice while the core is in reset, or before ``iss_ready`` first rises after
-it, arms an injection is not defined. Software therefore arms injections
-only while the cluster runs.
+it, arms an injection is not defined. Software therefore arms injections only
+while the cluster runs.
 
 Requests that meet
 ------------------

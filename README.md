@@ -35,7 +35,7 @@ has a typical-only view, and figures that involve it are estimates.
 | Ring clock | 5.0 ns, 2.0 ns port budgets | met at every level | sign-off runs |
 | Flat timing across levels, func and shift SS | setup and hold ≥ 0 | setup +6.2 ps, hold +10.6 ps | `make huaihe_vrf-flat-timing` |
 | Flat timing across levels, func FF | setup and hold ≥ 0 | setup +281.0 ps, hold +5.9 ps | `make huaihe_vrf-flat-timing` |
-| Cells | slice 22,000, mask 10,000, top 21,000 own | 24,188, 10,191, 21,157 (synthesis) | sign-off runs |
+| Cells | slice 22,000, mask 18,000, top 13,000 own, about 119,000 placed in all | missed: slice 24,188, mask 10,191, top 21,157 own (13,310 in the crossbar) at synthesis, 4 x 29,597 + 11,175 + 30,096 = 159,659 placed | sign-off runs |
 | SLVT share | ≤ 28% | slice 12.3%, mask 16.8%, top 10.1% of cells (final netlists) | `make vt-share` |
 | Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 (65,086 um2) | top |
 | Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top |
@@ -44,6 +44,12 @@ has a typical-only view, and figures that involve it are estimates.
 | Mutants | 85% of 30, 70% of 20 in control | mask 30 and 16, slice 28 and 19, top 30 and 18 | sign-off runs, `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off runs |
 | Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, mask 504-505 and 55, top 47 chains of 55 to 560, all shifted clean | `make scan-shift-*` |
+
+The cell count is a miss. The top's own logic is over its estimate because
+of its one-rank crossbar (13,310 cells), and the mask partition is far below
+its estimate even at 40 registers, the largest `MASK_REGS` of the range.
+Layout adds 31,559 cells to the 128,100 of synthesis, and half of them are
+the slices' hold buffers (3,976 in each slice).
 
 No target is set for the clock trees. The table gives `clk` at SS from
 `make *-clock-report` and the port skew from the sign-off runs (limit

@@ -69,28 +69,31 @@ $(LEVELS:%=%-signoff): %-signoff: %-views
 # runs outside CI; every check runs even when one before it failed.
 LEVELS_ALL = $(LEVELS) huaihe_vrf
 .PHONY: signoff own-checks $(LEVELS_ALL:%=%-clock-report) $(LEVELS_ALL:%=%-floorplan-check)
-signoff: vrf_slice-signoff vrf_mask-signoff huaihe_vrf-signoff
+signoff: vrf_slice-signoff vrf_mask-signoff huaihe_vrf-signoff huaihe_vrf-eco-signoff
 	$(MAKE) --no-print-directory own-checks
+
+# The top's own checks read the ECO's database, which is the top's final one.
+final = build/$(1)/results/asap7/$(1)/$(if $(filter huaihe_vrf,$(1)),eco,base)
 
 own-checks:
 	@status=0; \
-	for target in fourstate huaihe_vrf-flat-timing $(LEVELS_ALL:%=scan-shift-%) \
+	for target in fourstate eco-tests huaihe_vrf-flat-timing $(LEVELS_ALL:%=scan-shift-%) \
 			$(LEVELS_ALL:%=%-clock-report) $(LEVELS_ALL:%=%-floorplan-check) vt-share; do \
 		$(MAKE) --no-print-directory $$target || { echo "own-checks: $$target FAILED"; status=1; }; \
 	done; \
 	echo "own-checks: $$([ $$status = 0 ] && echo pass || echo FAIL)"; exit $$status
 
 $(LEVELS_ALL:%=%-clock-report): %-clock-report:
-	LEVEL=$* ODB=build/$*/results/asap7/$*/base/6_final.odb SPEF=build/$*/results/asap7/$*/base/6_final.spef \
+	LEVEL=$* ODB=$(call final,$*)/6_final.odb SPEF=$(call final,$*)/6_final.spef \
 		SDC=flow/constraints/$*.func.sdc LIBS="$(slow_libs)" openroad -exit -no_init scripts/clock_report.tcl
 
 $(LEVELS_ALL:%=%-floorplan-check): %-floorplan-check:
-	python3 scripts/check_floorplan.py $* build/$*/results/asap7/$*/base/6_final.odb flow/$*/config.mk \
+	python3 scripts/check_floorplan.py $* $(call final,$*)/6_final.odb flow/$*/config.mk \
 		--stat build/$*/reports/asap7/$*/base/synth_stat.txt
 
 .PHONY: vt-share
 vt-share:
-	python3 scripts/vt_share.py $(foreach level,$(LEVELS_ALL),build/$(level)/results/asap7/$(level)/base/6_final.v)
+	python3 scripts/vt_share.py $(foreach level,$(LEVELS_ALL),$(call final,$(level))/6_final.v)
 
 # outline, macros and pins from the synthesized area
 .SECONDEXPANSION:
@@ -101,6 +104,7 @@ include flow/huaihe_vrf/top.mk
 include mk/scan.mk
 include mk/bus_plan.mk
 include mk/handoff.mk
+include mk/eco.mk
 
 # Checks of every landing
 #
@@ -117,8 +121,8 @@ slow_libs = $(shell $(ORFS_PRINT) print-SLOW_LIB_FILES 2>/dev/null | sed -n 's/^
 ORFS_PRINT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$*/config.mk WORK_HOME=build/$*
 
 .PHONY: ci ci-function ci-flow ci-early fourstate lint
-ci: ci-function ci-flow ci-early
-	@echo "ci: 8 passed, 0 failed (four-state reset, lock, function on RTL, flow check, floorplan check, early vrf_slice, vrf_mask, huaihe_vrf)"
+ci: ci-function eco-function ci-flow ci-early
+	@echo "ci: 10 passed, 0 failed (four-state reset, lock, function on RTL, ECO's tests and function on its patched RTL, flow check, floorplan check, early vrf_slice, vrf_mask, huaihe_vrf)"
 
 ci-function: fourstate
 	$(SIGNOFF) lock

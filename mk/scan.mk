@@ -1,10 +1,10 @@
 # Scan shift simulation of each level's layout netlist
 #
-# The final database is flushed once it exists, else the placed one. Give
-# SCAN_DB to flush another. The top also flushes the partitions' chains
+# The final database is flushed, the ECO's for the top. Give SCAN_DB to
+# flush another. The top also flushes the partitions' chains
 # through its ports, from the partitions' own databases.
 SCAN_LEVELS = vrf_slice vrf_mask huaihe_vrf
 
 .PHONY: $(SCAN_LEVELS:%=scan-shift-%)
 $(SCAN_LEVELS:%=scan-shift-%): scan-shift-%:
-	python3 scripts/scan_shift.py $* $(if $(SCAN_DB),--db $(SCAN_DB))
+	python3 scripts/scan_shift.py $* --db $(or $(SCAN_DB),$(call final,$*)/6_final.odb)

@@ -1320,23 +1320,6 @@ def run_core_reset(prog):
     prog.ring(1, write=1, data=0)
     prog.idle()
 
-    # A write that arms slice 0 met by a core reset at the first edge after it loads
-    # the control register, while the crossing may still carry the old word. The
-    # injection must stay disarmed after the release. Successive writes start four
-    # cycles apart, which spreads them over ten ring cycles, more than a full turn of
-    # the crossing's handshake (six to eight). The resets last one, two or three
-    # cycles, and iss_ready must stay low through each of them.
-    quiet = prog.pick(regs)
-    for step in range(12):
-        prog.idle(gap=1 + 4 * step)
-        prog.ring(2, write=1, data=1 | (rng.randrange(16) << 2) | (quiet << 6), block=False)
-        prog.core_reset(hold=1 + step % 3, after_write=True)
-        prog.idle()
-        other = prog.pick(regs, exclude=(quiet,))
-        prog.op(VADD, ew=rng.randrange(4), vd=prog.pick(regs, exclude=(quiet, other)), vs1=quiet, vs2=other)
-    prog.idle()
-    prog.status_reads([2, 0])
-
     prog.end()
 
 

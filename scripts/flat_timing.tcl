@@ -38,16 +38,23 @@ proc captured {args} {
 
 # Each level's netlist and parasitics come from a whole sign-off run where
 # one has written them, else from the flow's last stage, never one from each.
-# NAME_NETLIST and NAME_SPEF (upper case) override them.
+# NAME_SIGNOFF and NAME_RESULTS (upper case) name other folders for them, and
+# NAME_NETLIST and NAME_SPEF override the files.
 proc level_files {level corner} {
+    set key [string toupper $level]
     set signoff build/signoff/$level
     set flow build/$level/results/asap7/$level/base
+    if {[info exists ::env(${key}_SIGNOFF)]} {
+        set signoff $::env(${key}_SIGNOFF)
+    }
+    if {[info exists ::env(${key}_RESULTS)]} {
+        set flow $::env(${key}_RESULTS)
+    }
     if {[file exists $signoff/layout/final.v] && [file exists $signoff/parasitics/$corner.spef]} {
         set files [list $signoff/layout/final.v $signoff/parasitics/$corner.spef]
     } else {
         set files [list $flow/6_final.v $flow/6_final.spef]
     }
-    set key [string toupper $level]
     foreach index {0 1} suffix {NETLIST SPEF} {
         if {[info exists ::env(${key}_$suffix)]} {
             lset files $index $::env(${key}_$suffix)

@@ -25,7 +25,9 @@ def fail(message):
 
 
 def results(level):
-    return Path("build") / level / "results/asap7" / level / "base"
+    """Final databases: the ECO's for the top, the flow's for the partitions."""
+    variant = "eco" if level == "huaihe_vrf" else "base"
+    return Path("build") / level / "results/asap7" / level / variant
 
 
 def sha256(path):

@@ -156,13 +156,17 @@ flat_libs = $(shell $(TOP_PRINT) print-$(1) 2>/dev/null | sed -n 's/^$(1): //p')
 FLAT_LIBS_SS = $(call flat_libs,WC_NLDM_LIB_FILES)
 FLAT_LIBS_FF = $(call flat_libs,BC_NLDM_LIB_FILES)
 
+# The top is the ECO's, from its own sign-off run.
+FLAT_TOP_SIGNOFF = build/signoff/huaihe_vrf_eco
+
 .PHONY: huaihe_vrf-flat-timing
 huaihe_vrf-flat-timing:
 	@mkdir -p build/flat_timing; status=0; \
 	for run in func:SS shift:SS func:FF shift:FF; do \
 		mode=$${run%:*}; corner=$${run#*:}; libs="$(FLAT_LIBS_SS)"; \
 		if [ $$corner = FF ]; then libs="$(FLAT_LIBS_FF)"; fi; \
-		MODE=$$mode CORNER=$$corner LIBS="$$libs" sta -no_init -exit scripts/flat_timing.tcl \
+		MODE=$$mode CORNER=$$corner LIBS="$$libs" HUAIHE_VRF_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
+			HUAIHE_VRF_RESULTS=$(call final,huaihe_vrf) sta -no_init -exit scripts/flat_timing.tcl \
 			> build/flat_timing/$$mode-$$corner.log 2>&1 || status=1; \
 		grep "^flat_timing: .*\(WNS\|boundaries\|PASS\|FAIL\)" build/flat_timing/$$mode-$$corner.log; \
 	done; \

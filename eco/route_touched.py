@@ -38,8 +38,18 @@ def terminals(net):
     return len(net.getITerms()) + len(net.getBTerms())
 
 
+RECT_OPCODE = 14
+OPCODE_MASK = 0x1F
+
+
 def shapes(wire):
     """Rectangles and vias of a wire, segments extended as DEF does."""
+    # The decoder does not return a patch's corners to Python, so they are
+    # read from the wire's own entries: the patch opcode and three operands.
+    patches = [tuple(wire.getData(index + step) for step in range(4))
+               for index in range(wire.length())
+               if wire.getOpcode(index) & OPCODE_MASK == RECT_OPCODE]
+    patches.reverse()
     decoder = odb.dbWireDecoder()
     decoder.begin(wire)
     layer = None
@@ -86,11 +96,18 @@ def shapes(wire):
         elif opcode == odb.dbWireDecoder.RECT:
             if last is None:
                 stop(f"patch without a point in {wire.getNet().getName()}")
-            dx1, dy1, dx2, dy2 = decoder.getRect()
+            if not patches:
+                stop(f"patch of {wire.getNet().getName()} not found in its entries")
+            dx1, dy1, dx2, dy2 = patches.pop()
             yield ("rect", layer, last[0] + dx1, last[1] + dy1, last[0] + dx2, last[1] + dy2)
 
 
-# Hold every routed net that the ECO left alone
+def fingerprint(wire):
+    return hash(tuple((wire.getOpcode(index), wire.getData(index)) for index in range(wire.length())))
+
+
+# Hold every routed net that the ECO left alone. Their old guides go too,
+# since the router reads the guides of every net.
 held = []
 for net in block.getNets():
     if net.isSpecial() or net.getName() in touched:
@@ -108,9 +125,15 @@ for net in block.getNets():
         else:
             _, via, x, y = shape
             odb.dbSBox_create(swire, via, x, y, "NONE")
-    held.append((net, wire, wire.getLength(), wire.getBBox()))
+    pins = list(net.getITerms())
+    held.append((net, wire, fingerprint(wire), pins))
     wire.detach()
+    net.clearGuides()
     net.setSpecial()
+    # The router's write-back of pin access stops on a pin of a special
+    # net, so the held nets' pins are unconnected for the run.
+    for pin in pins:
+        pin.disconnect()
 print(f"route_touched: {len(held)} nets held, {len(touched)} to route")
 
 design.evalTclString(f"set_thread_count {os.environ['NUM_CORES']}")
@@ -121,12 +144,14 @@ design.evalTclString(f"detailed_route -output_drc {os.environ['ECO_DRC_REPORT']}
 
 # Put the held wires back and check that none changed
 changed = 0
-for net, wire, length, box in held:
+for net, wire, before, pins in held:
     net.destroySWires()
     net.clearSpecial()
+    for pin in pins:
+        pin.connect(net)
     wire.attach(net)
     now = net.getWire()
-    if now is None or now.getLength() != length or now.getBBox() != box:
+    if now is None or fingerprint(now) != before:
         print(f"route_touched: ERROR: {net.getName()} changed")
         changed += 1
 if changed:

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by readers who had no part in
 it. They worked concrete cases through it and reported only faults they could
 show. Rows S1 to S4 come from a second reading of the plan and the
-requirements. Bench runs are named by their plusargs.
+requirements, and S5 from a simulated sweep of reset pairs after release
+1.0. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +165,16 @@ requirements. Bench runs are named by their plusargs.
      - Load slots are ten cycles after the notice, and an op starts its
        reads only when the slot after its last read is free.
      - ``test=permute`` (same-bank sources while loads take the slots it would want)
+   * - S5
+     - A ring reset of nine cycles with a core reset of three cycles inside
+       it resets the status crossing's source for three clk cycles while its
+       acknowledge is still in flight. Two toggles then circulate, and the
+       ring side captures the held word at every ring edge, 685 ps after it
+       is loaded.
+     - serious
+     - The handshake resets are decided once, on ``ring_clk``, held for at
+       least six ring cycles, and passed to ``clk`` through a synchronizer.
+       The ECO of release 1.0 carries the change.
+     - ``make reset-pairs`` (pairs of close and nested reset pulses, one
+       transfer in flight in each of the twelve crossings), the crossings'
+       equivalence proofs without a spacing assumption

@@ -46,24 +46,22 @@ values, and the ring resumes when the clock runs again.
 
 Both resets are synchronized inside the cluster. At power-up both must be
 asserted together for at least eight ``ring_clk`` cycles with both clocks
-running. After that each may be asserted alone at any time. A core reset
-drops ops in flight, clears the register file to zero with good parity and
-keeps the ring registers. ``iss_ready`` is first high 41 cycles after the
-edge at which ``rst_n`` is first sampled high. A ring reset clears the
-control registers and disturbs no core traffic. A ring reset of a single
-ring cycle is enough. In release 1.0 a core reset must last at least two
-``clk`` cycles, because with one cycle ``iss_ready`` is high for one cycle
-during the reset. The RTL after the release is correct for a single cycle,
-but its top has not been signed off yet. A ring packet that is still on the
-ring when a ring reset reaches the nodes, four ring cycles after
+running. After that either may be asserted at any time and for any length,
+alone or overlapping the other, down to a single cycle of its clock. A core
+reset drops ops in flight, clears the register file to zero with good parity
+and keeps the ring registers. ``iss_ready`` is first high 41 cycles after
+the edge at which ``rst_n`` is first sampled high. A ring reset clears the
+control registers and disturbs no core traffic. A ring packet that is still
+on the ring when a ring reset reaches the nodes, four ring cycles after
 ``ring_rst_n`` is first sampled low, can be cut, as the interface describes.
 
-Keep the two resets at least eight ``ring_clk`` cycles apart when each is
-asserted alone. An equivalence check of the status crossings found that two
-reset pulses a few cycles apart can leave a crossing's handshake with two
-transfers in flight, after which the ring copy of a status count takes the
-held word at every ring edge (the run record "Mutants and coverage of the
-bench"). No test covers that case.
+Release 1.0 without its ECO has two faults in the resets. A core reset must
+last at least two ``clk`` cycles there, because with one cycle ``iss_ready``
+is high for one cycle during the reset. And two reset pulses close together,
+or a short pulse of one inside the other, can leave a crossing with two
+transfers in flight, after which a ring read of a status register can be
+torn. With release 1.0, assert the two resets together only as at power-up,
+and otherwise at least eight ``ring_clk`` cycles apart.
 
 What the core must do
 ---------------------

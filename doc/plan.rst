@@ -278,8 +278,16 @@ ring. Each node then leaves reset with the first nibble that node 0 saw
 after its release, and a packet is served by all nodes or by none. Flops
 use synchronous reset. Stations and ring stage registers have no reset. The
 ring-to-core handshakes have separate resets, ``hs_rst_n`` and
-``ring_hs_rst_n``, asserted only while both resets are asserted, so that a
-reset of one domain alone does not disturb a transfer in flight.
+``ring_hs_rst_n``, asserted only when both resets are, so that a reset of
+one domain alone does not disturb a transfer in flight. The ring side makes
+this decision once for both ends of every crossing, from its own
+synchronized reset and the core reset taken through a synchronizer on
+``ring_clk``. Once asserted, the handshake resets stay asserted for at least
+six ring cycles, which is longer than a toggle in flight takes to return to
+its source, so each handshake starts again from rest. The core side takes
+the registered decision through a synchronizer on ``clk``. A decision made
+on each side alone can reset one end of a crossing too briefly when two
+pulses come close together, and then two toggles circulate.
 
 ``iss_ready`` is cleared one edge ahead of the rest of the logic, to avoid
 taking an op while the logic behind it is in reset. After a core reset each

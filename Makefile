@@ -105,6 +105,8 @@ include mk/scan.mk
 include mk/bus_plan.mk
 include mk/handoff.mk
 include mk/eco.mk
+# The reset-pair test comes with the ECO's patch and runs in its copy.
+-include mk/reset_pairs.mk
 
 # Checks of every landing
 #

@@ -142,8 +142,8 @@ set top_rst u_rst.top_rst_n\$_DFF_P_
 set ring_tree [list $ring_early]
 set core_tree [list $core_early]
 foreach d {0 1 2 3 4} {
-  lappend ring_tree "u_rst.ring_hs_rst_n_tree\[$d\]\$_DFF_P_"
-  lappend core_tree "u_rst.hs_rst_n_tree\[$d\]\$_DFF_P_"
+  lappend ring_tree "u_rst.ring_hs_rst_n_tree\\\[$d\\\]\$_DFF_P_"
+  lappend core_tree "u_rst.hs_rst_n_tree\\\[$d\\\]\$_DFF_P_"
 }
 set issue_ready [$block findInst u_issue.iss_ready\$_SDFF_PN0_]
 if { $issue_ready eq "NULL" } {
@@ -152,7 +152,7 @@ if { $issue_ready eq "NULL" } {
 foreach name [concat $ring_sync $core_on_ring $core_sync $old_meta $old_q $ring_late $top_rst $ring_tree $core_tree] {
   inst $name
 }
-foreach name {u_rst.u_hs_on_core.meta$_DFF_P_ u_rst.hs_hold[0]$_DFF_P_} {
+foreach name [list u_rst.u_hs_on_core.meta\$_DFF_P_ "u_rst.hs_hold\\\[0\\\]\$_DFF_P_"] {
   if { [$block findInst $name] ne "NULL" } {
     stop "$name exists already: the input is not release 1.0's top"
   }
@@ -185,35 +185,35 @@ odb::dbInst_destroy $ring_root
 set ring_clock [pin_net [inst $core_on_ring] CLK]
 touch $ring_clock
 set hold_n {}
-set names {u_rst.hs_hold[0]$_DFF_P_}
+set names [list "u_rst.hs_hold\\\[0\\\]\$_DFF_P_"]
 foreach bit {1 2 3 4 5} {
-  lappend names "u_rst.hs_hold\[$bit\]\$_SDFF_PN0_"
+  lappend names "u_rst.hs_hold\\\[$bit\\\]\$_SDFF_PN0_"
 }
 foreach bit {0 1 2 3 4 5} {
   set flop [new_cell DFFHQNx1_ASAP7_75t_L [lindex $names $bit] $x $y]
   connect $flop CLK $ring_clock
-  set qn [new_net "eco_hs_hold_n\[$bit\]"]
+  set qn [new_net eco_hs_hold_n_$bit]
   connect $flop QN $qn
   lappend hold_n $qn
-  set next [new_net "eco_hs_hold_next\[$bit\]"]
+  set next [new_net eco_hs_hold_next_$bit]
   connect $flop D $next
   if { $bit == 0 } {
     set gate [new_cell INVx1_ASAP7_75t_R eco_hs_hold_set $x $y]
     connect $gate A $ring_hs
   } else {
-    set gate [new_cell NOR2x1_ASAP7_75t_R "eco_hs_hold_shift\[$bit\]" $x $y]
+    set gate [new_cell NOR2x1_ASAP7_75t_R eco_hs_hold_shift_$bit $x $y]
     connect $gate A [lindex $hold_n [expr {$bit - 1}]]
     connect $gate B $ring_hs
   }
   connect $gate Y $next
 }
-set none [new_cell AND5x1_ASAP7_75t_R eco_hs_hold_none $x $y]
+set none [new_cell AND5x1_ASAP7_75t_R eco_hs_hold_none_and $x $y]
 set none_net [new_net eco_hs_hold_none]
 foreach bit {0 1 2 3 4} pin {A B C D E} {
   connect $none $pin [lindex $hold_n $bit]
 }
 connect $none Y $none_net
-set any [new_cell INVx1_ASAP7_75t_R eco_hs_hold_any $x $y]
+set any [new_cell INVx1_ASAP7_75t_R eco_hs_hold_any_inv $x $y]
 set any_net [new_net eco_hs_hold_any]
 connect $any A $none_net
 connect $any Y $any_net
@@ -299,7 +299,7 @@ foreach net $rst_n_nets {
   }
 }
 set next_net [pin_net $issue_ready D]
-set gate [new_cell AND2x2_ASAP7_75t_R eco_iss_ready_reset $x $y]
+set gate [new_cell AND2x2_ASAP7_75t_SL eco_iss_ready_reset $x $y]
 set gated [new_net eco_iss_ready_next]
 connect $gate A $next_net
 connect $gate B $nearest

@@ -25,6 +25,7 @@ module huaihe_vrf_fourstate_tb;
     logic [46:0]  scan_out;
     int           unknown = 0;
     int           checked = 0;
+    logic         ready_after_power_up;
 
     always #0.5555 clk = ~clk;
     always #2.5 ring_clk = ~ring_clk;
@@ -41,14 +42,8 @@ module huaihe_vrf_fourstate_tb;
         end
     endtask
 
-    initial begin
-        rst_n = $test$plusargs("no_reset") ? 1'bx : 1'b0;
-        ring_rst_n = $test$plusargs("no_reset") ? 1'bx : 1'b0;
-        repeat (10) @(posedge ring_clk);
-        rst_n = 1'b1;
-        ring_rst_n = 1'b1;
-        repeat (8) @(posedge clk);
-        repeat (200) begin
+    task automatic check_cycles(input int cycles);
+        repeat (cycles) begin
             @(posedge clk);
             check("iss_ready", iss_ready);
             check("cmp_valid", cmp_valid);
@@ -59,10 +54,31 @@ module huaihe_vrf_fourstate_tb;
             check("ldo_side[0]", ldo_side[0]);
             checked++;
         end
-        if (unknown == 0 && iss_ready === 1'b1) begin
-            $display("FOURSTATE PASS: %0d cycles, no control output unknown, iss_ready high", checked);
+    endtask
+
+    initial begin
+        rst_n = $test$plusargs("no_reset") ? 1'bx : 1'b0;
+        ring_rst_n = $test$plusargs("no_reset") ? 1'bx : 1'b0;
+        repeat (10) @(posedge ring_clk);
+        rst_n = 1'b1;
+        ring_rst_n = 1'b1;
+        repeat (8) @(posedge clk);
+        check_cycles(200);
+        ready_after_power_up = iss_ready;
+
+        // one-cycle core reset, same check
+        @(negedge clk);
+        rst_n = 1'b0;
+        @(negedge clk);
+        rst_n = 1'b1;
+        check_cycles(200);
+
+        if (unknown == 0 && ready_after_power_up === 1'b1 && iss_ready === 1'b1) begin
+            $display("FOURSTATE PASS: %0d cycles, no control output unknown, iss_ready high after both resets",
+                     checked);
         end else begin
-            $display("FOURSTATE FAIL: %0d unknown values in %0d cycles, iss_ready %b", unknown, checked, iss_ready);
+            $display("FOURSTATE FAIL: %0d unknown values in %0d cycles, iss_ready %b after power-up, %b after core reset",
+                     unknown, checked, ready_after_power_up, iss_ready);
         end
         $finish;
     end

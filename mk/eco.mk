@@ -52,9 +52,11 @@ $(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb \
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(ECO_RESULTS)/5_2_eco_route.odb $@
 
-huaihe_vrf-eco: huaihe_vrf-gds
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_RESULTS)/5_route.odb
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(ECO_ORFS) do-finish do-gds
+
+huaihe_vrf-eco: huaihe_vrf-gds
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(ECO_RESULTS)/6_final.gds
 	ODB=$(ECO_RESULTS)/6_final.odb PNG=$(TOP_WORK)/huaihe_vrf_eco_routed.png WIDTH=1600 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 

@@ -61,4 +61,5 @@ huaihe_vrf-eco: huaihe_vrf-gds
 		openroad -exit -no_init -no_splash scripts/layout_picture.tcl
 
 huaihe_vrf-eco-signoff: huaihe_vrf-eco eco-synth
+	python3 scripts/bump_sources.py $(ECO_RESULTS)/6_final.odb --out build/bumps/huaihe_vrf_eco.power.toml
 	$(SIGNOFF) run signoff/huaihe_vrf_eco.toml -j 8 --out $(ECO_SIGNOFF)

@@ -30,8 +30,8 @@ eco-function: eco-tests
 
 # The patched RTL synthesized as the base was, for the equivalence check
 eco-synth: eco-src huaihe_vrf-views
-	$(ECO_ORFS) VERILOG_FILES="$$(ls $(abspath $(ECO_SRC))/rtl/common/*.sv | grep -v /vrf_sram.sv) \
-		$$(ls $(abspath $(ECO_SRC))/rtl/top/*.sv)" synth
+	$(ECO_ORFS) VERILOG_FILES="$$(echo $$(ls $(abspath $(ECO_SRC))/rtl/common/*.sv | grep -v /vrf_sram.sv) \
+		$(abspath $(ECO_SRC))/rtl/top/*.sv)" synth
 
 # The ECO on the base's final database: edit and place, then route the
 # touched nets alone, then the flow's finish and GDS in the eco variant

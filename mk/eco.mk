@@ -34,7 +34,8 @@ eco-synth: eco-src huaihe_vrf-views
 		$(abspath $(ECO_SRC))/rtl/top/*.sv)" synth
 
 # The ECO on the base's final database: edit and place, then route the
-# touched nets alone, then the flow's finish and GDS in the eco variant
+# touched nets alone, then the flow's finish and GDS in the eco variant. The
+# chain list follows the synchronizer that the ECO renames.
 $(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb \
 		$(call content,eco/reset_fixes.tcl eco/route_touched.py)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
@@ -50,6 +51,7 @@ $(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb \
 		|| { tail -n 20 $(ECO_LOGS)/5_2_eco_route.log; exit 1; }
 	grep "^route_touched:" $(ECO_LOGS)/5_2_eco_route.log
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	sed 's/u_rst\.u_ring_on_core\./u_rst.u_hs_on_core./g' $(TOP_WORK)/scan/chains.json > $(ECO_RESULTS)/chains.json
 	cp $(ECO_RESULTS)/5_2_eco_route.odb $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

@@ -5,7 +5,7 @@
 set -euo pipefail
 patched=$1
 files="rtl/top/vrf_rst.sv rtl/top/vrf_issue.sv model/gen_cases.py tests/cases/core_reset.hex
-  tb/reset_pairs/huaihe_vrf_reset_pairs_tb.sv mk/reset_pairs.mk"
+  tb/reset_pairs/huaihe_vrf_reset_pairs_tb.sv mk/reset_pairs.mk scripts/mutant_equiv/cluster_env.sv"
 cd "$(dirname "$0")/.."
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT

@@ -131,6 +131,49 @@ diff -ruN a/rtl/top/vrf_rst.sv b/rtl/top/vrf_rst.sv
  
      // Ring reset release, staggered along the ring. Each node leaves reset
      // when the first nibble that entered ring_in after the release reaches
+diff -ruN a/scripts/mutant_equiv/cluster_env.sv b/scripts/mutant_equiv/cluster_env.sv
+--- a/scripts/mutant_equiv/cluster_env.sv
++++ b/scripts/mutant_equiv/cluster_env.sv
+@@ -52,27 +52,10 @@
+         end
+     end
+ 
+-    // ring edges since the other reset was last asserted
+-    reg  [3:0] core_apart;
+-    reg  [3:0] ring_apart;
+-
+-    always @($global_clock) begin
+-        if (!ring_rst_n) begin
+-            core_apart <= 4'd0;
+-        end else if (ring_rise && core_apart != 4'd15) begin
+-            core_apart <= core_apart + 4'd1;
+-        end
+-        if (!rst_n) begin
+-            ring_apart <= 4'd0;
+-        end else if (ring_rise && ring_apart != 4'd15) begin
+-            ring_apart <= ring_apart + 4'd1;
+-        end
+-    end
+-
+     // The clocks are asynchronous at 900 and 200 MHz, so four or five clk
+     // edges fall in every ring period. At power-up both resets are asserted
+-    // together for eight ring cycles, and after that each is asserted alone,
+-    // which we take as eight ring cycles or more after the other one.
++    // together for eight ring cycles, and after that either one may be
++    // asserted or released at any time.
+     always @* begin
+         assume (clk_edges <= 3'd5);
+         if (ring_seen && ring_rise) begin
+@@ -80,9 +63,6 @@
+         end
+         if (ring_edges < 4'd8) begin
+             assume (!rst_n && !ring_rst_n);
+-        end else begin
+-            assume (rst_n || core_apart >= 4'd8);
+-            assume (ring_rst_n || ring_apart >= 4'd8);
+         end
+     end
+ 
 diff -ruN a/tb/reset_pairs/huaihe_vrf_reset_pairs_tb.sv b/tb/reset_pairs/huaihe_vrf_reset_pairs_tb.sv
 --- a/tb/reset_pairs/huaihe_vrf_reset_pairs_tb.sv
 +++ b/tb/reset_pairs/huaihe_vrf_reset_pairs_tb.sv

@@ -26,6 +26,33 @@ huaihe_vrf,setup_slack_ns,0.043522
 huaihe_vrf,synth_cells,21157
 huaihe_vrf,timed_endpoints,20686
 huaihe_vrf,wire_length_um,468689
+huaihe_vrf_eco,bench_bypass_cycles,1
+huaihe_vrf_eco,bench_completion_cycles,9
+huaihe_vrf_eco,bench_kill_ready_cycles,6
+huaihe_vrf_eco,bench_load_bus_cycles,3
+huaihe_vrf_eco,bench_load_use_cycles,11
+huaihe_vrf_eco,bench_mask_loop_cycles,4
+huaihe_vrf_eco,bench_operand_gbps,460.85
+huaihe_vrf_eco,bench_permute_cycles,7
+huaihe_vrf_eco,bench_permute_use_cycles,4
+huaihe_vrf_eco,bench_power_from_ns,354.2
+huaihe_vrf_eco,bench_power_to_ns,708.9
+huaihe_vrf_eco,bench_random_tag_gbps,354.5
+huaihe_vrf_eco,bench_scalar_cycles,9
+huaihe_vrf_eco,cell_area_um2,4206.46
+huaihe_vrf_eco,core_area_um2,64737.6
+huaihe_vrf_eco,die_area_um2,65086.2
+huaihe_vrf_eco,die_aspect,1.6
+huaihe_vrf_eco,excepted_endpoints,112
+huaihe_vrf_eco,exceptions,10
+huaihe_vrf_eco,hold_slack_ns,0.009745
+huaihe_vrf_eco,max_delays_ns,1.111
+huaihe_vrf_eco,period_ns,1.111
+huaihe_vrf_eco,power_mw,427.458
+huaihe_vrf_eco,setup_slack_ns,0.046563
+huaihe_vrf_eco,synth_cells,21121
+huaihe_vrf_eco,timed_endpoints,20698
+huaihe_vrf_eco,wire_length_um,468770
 vrf_mask,bench_bypass_cycles,1
 vrf_mask,bench_completion_cycles,9
 vrf_mask,bench_kill_ready_cycles,6

@@ -153,23 +153,24 @@ To rebuild the set, run ``make signoff`` (or bring each level's final
 database up to date), then ``make huaihe_vrf-flat-timing`` for the port
 slacks, then ``make handoff``. ``HANDOFF_THREADS`` sets the threads of each
 OpenROAD session (2 by default). The whole set took about five minutes on
-the clean-4 databases, and none of it is committed.
+the databases of clean-6 and its ECO, and none of it is committed.
 
-Release figures
----------------
+Figures of the layout
+---------------------
 
-Release 1.0 (commit 2de89ff) carries the layout of clean-4. The figures
-below are from the sign-off and own checks of that run (the run record
-"Release 1.0").
+The hand-off carries release 1.0's partitions and its top after the ECO.
+Run clean-6 rebuilt the levels with databases identical to release 1.0's,
+and run eco-1 made the ECO (the run record "ECO of release 1.0"). The
+figures below are from their sign-off and own checks.
 
 ==========================  =============  =============  =============
 Figure                      ``vrf_slice``  ``vrf_mask``   ``huaihe_vrf``
 ==========================  =============  =============  =============
 Setup slack at SS           +20.8 ps       +13.1 ps       +46.6 ps
-Hold slack                  +15.0 ps       +5.9 ps        +9.75 ps
+Hold slack                  +15.0 ps       +5.9 ps        +9.7 ps
 Power in the workload run   103.7 mW       2.0 mW         427.5 mW
 Static drop, worst rail     0.467%         0.165%         2.27%
-Placed cells                29,597         11,175         30,096
+Placed cells                29,597         11,175         30,111
 Die                         107.1 x 90.7   44.9 x 84.2    322.7 x 201.7
 ==========================  =============  =============  =============
 

@@ -245,8 +245,9 @@ What each proof shows:
   command nibble passes. So the check compares the two copies wherever the
   count and both resets have been still for eight ring edges. It needs the
   clock ratio (four or five ``clk`` edges in each ring period, from 900 and
-  200 MHz), the power-up reset, and each later reset asserted alone, which
-  the harness takes as at least eight ring cycles after the other one.
+  200 MHz) and the power-up reset. With the handshake resets of the ECO of
+  release 1.0 it holds for any later sequence of the two resets (run record
+  "ECO of release 1.0").
 - Mask 109 never resets the source side of the mask's status crossing. The
   handshake then runs through the power-up reset and comes out of it in
   another phase than the original, so the ring copy follows the count at
@@ -273,12 +274,13 @@ What each proof shows:
   S2 of a permute (``perm_block`` in ``vrf_sched.sv``). We did not check the
   permute window values that feed ``perm_block``.
 
-Without that last assumption the check found a counterexample for both the
-original and the mutant: with the two reset pins pulsed within a few cycles
-of each other, a crossing's handshake was left with two transfers in flight,
-after which the original copy captured the held word at every ring edge.
-The interface does not say how far apart the two resets must be. We have
-not looked further into this case.
+On release 1.0's RTL these cases held only with each reset asserted at
+least eight ring cycles after the other. Without that assumption the check
+found a counterexample for both the original and the mutant: with the two
+reset pins pulsed within a few cycles of each other, a crossing's handshake
+was left with two transfers in flight, after which the original copy
+captured the held word at every ring edge. That is design review S5, which
+the ECO repairs, and the environment in the patch drops the assumption.
 
 The mask's ``seen`` mutant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

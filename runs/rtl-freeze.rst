@@ -31,18 +31,17 @@ failing test, and the run that shows it.
 Changes after the freeze
 ------------------------
 
-Two changes were made to ``rtl/`` after the freeze.
+``rtl/`` holds release 1.0's RTL, which is the locked copy, and stays so.
+Changes since the release go into the functional ECO of release 1.0, as a
+patch that make applies to a copy of the project (run record "ECO of
+release 1.0"). The comments of 19 RTL files had been rewritten at commit
+``2f4e279``, and commit ``103b600`` took them back with the rest of
+``rtl/``, so that the flow rebuilds release 1.0's databases exactly.
 
-The comments of 19 RTL files were rewritten at commit ``2f4e279``. With the
-comments and blank lines removed, every file is the same as before, and
-synthesis of both partitions from that commit gave the same database as
-clean-4 (``1_synth.odb`` identical byte for byte). The netlists written by
-Yosys differ only in the line numbers of their ``src`` attributes.
-
-The second change fixes a failing test. The ``core_reset`` run was given
-core resets of one and two cycles, which the interface allows, beside the
-three-cycle ones. With a one-cycle reset ``iss_ready`` rose for one cycle
-during the reset:
+The first change in the ECO fixes a failing test. The ``core_reset`` run was
+given core resets of one and two cycles, which the interface allows, beside
+the three-cycle ones. With a one-cycle reset ``iss_ready`` rose for one
+cycle during the reset:
 
 ::
 
@@ -68,6 +67,8 @@ A sweep on copies of the bench, with all twelve resets of the run at 1, 2, 3,
 4 or 6 cycles and delayed by 0 to 5 or 8 cycles after the ring write,
 passed after the fix. Before it, only the one-cycle resets failed.
 
-The change touches the top alone. In run clean-5 both partitions came out
-identical to clean-4, and the top, placed anew, has not closed since (run
-record "Closure of the top", "After the iss_ready fix").
+The second change decides the handshake resets once, on ``ring_clk``, and
+holds them for at least six ring cycles (design review S5). Both changes
+touch the top alone. Placed anew with the first of them, the top did not
+close (run record "Closure of the top", "After the iss_ready fix"), which is
+why they reach the layout as an ECO.

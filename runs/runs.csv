@@ -62,3 +62,8 @@ clean-5,vrf_slice,make signoff from a clean checkout (SIGNOFF PASS; identical to
 clean-5,vrf_mask,make signoff from a clean checkout (SIGNOFF PASS; identical to clean-4),0.013,0,0.006,0,0,11175,3245,117d035,top-closure.rst
 clean-5,huaihe_vrf,top rebuilt from the clock tree with the new branch balance (SIGNOFF FAIL: setup; slew; record),-0.0750,-0.6653,0.0069,0,0,30103,64738,671f147,top-closure.rst
 eco-6d,huaihe_vrf,ECO on clean-5 keeping the wires of untouched clock nets in the reroute (stopped: DRT-0206 in detailed routing),,,,,,,,671f147,top-closure.rst
+clean-6,vrf_slice,make signoff from a clean checkout of release 1.0's RTL and flow (SIGNOFF PASS; netlist and DEF identical to release 1.0),0.021,0,0.015,0,0,29597,8883,64027b6,reset-eco.rst
+clean-6,vrf_mask,make signoff from a clean checkout of release 1.0's RTL and flow (SIGNOFF PASS; netlist and DEF identical to release 1.0),0.013,0,0.006,0,0,11175,3245,64027b6,reset-eco.rst
+clean-6,huaihe_vrf,base top of the ECO (SIGNOFF PASS; netlist and DEF identical to release 1.0),0.0466,0,0.0098,0,0,30096,64738,64027b6,reset-eco.rst
+eco-1a,huaihe_vrf,functional ECO on clean-6's top (failed: frozen; routing and drc on 4 corner-spacing violations; rebuilt; record),0.0466,0,0.0097,0,4,30111,64738,64027b6,reset-eco.rst
+eco-1,huaihe_vrf,functional ECO with the rule check's second routing round (SIGNOFF PASS; scan shift: 6 flops on no chain),0.0466,0,0.0097,0,0,30111,64738,ae559fd,reset-eco.rst

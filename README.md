@@ -9,17 +9,16 @@ cluster. It is built in ASAP7 at 900 MHz as a top level (`huaihe_vrf`) with
 two hardened partitions, the lane slice (`vrf_slice`, four copies) and the
 mask partition (`vrf_mask`).
 
-![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_routed.png)
+![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_eco_routed.png)
 
-*The top after detailed routing and its routed ECO (run clean-4 of the top in `runs/runs.csv`, commit 50acbb4).*
+*The top after the functional ECO of release 1.0 (run eco-1 in `runs/runs.csv`, commit ae559fd).*
 
 ## Targets and results
 
-The figures are those of release 1.0, from run clean-4, one `make signoff`
-from a clean checkout of commit 50acbb4, unless the Run column names
-another. The current commit differs in the top, which has not closed again
-since the iss_ready fix (see Status). Bench figures come from the testbench
-on RTL and on the netlists in the sign-off runs. Timing, power and drop come
+The figures are those of run clean-6, which rebuilt release 1.0's levels
+from a clean checkout, and of its ECO, run eco-1 at commit ae559fd, unless
+the Run column names another. Bench figures come from the testbench on the
+ECO's patched RTL and on the netlists in the sign-off runs. Timing, power and drop come
 from the routed layouts with extracted parasitics. The register-file macro
 has a typical-only view, and figures that involve it are estimates.
 
@@ -31,11 +30,11 @@ has a typical-only view, and figures that involve it are estimates.
 | Compare to masked op | ≤ 5 cycles, no stall | 4 | bench `test=mask` |
 | Permute, read to write | ≤ 8 cycles | 7 (6 without a bank conflict) | bench `test=permute` |
 | Core clock, setup at SS | 1.111 ns | mask +13.1 ps, slice +20.8 ps, top +46.6 ps | sign-off runs |
-| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +15.0 ps, top +9.75 ps | sign-off runs |
+| Hold at SS and FF | ≥ 0 | mask +5.9 ps, slice +15.0 ps, top +9.7 ps | sign-off runs |
 | Ring clock | 5.0 ns, 2.0 ns port budgets | met at every level | sign-off runs |
 | Flat timing across levels, func and shift SS | setup and hold ≥ 0 | setup +6.2 ps, hold +10.6 ps | `make huaihe_vrf-flat-timing` |
 | Flat timing across levels, func FF | setup and hold ≥ 0 | setup +281.0 ps, hold +5.9 ps | `make huaihe_vrf-flat-timing` |
-| Cells | slice 22,000, mask 18,000, top 13,000 own, about 119,000 placed in all | missed: slice 24,188, mask 10,191, top 21,157 own (13,310 in the crossbar) at synthesis, 4 x 29,597 + 11,175 + 30,096 = 159,659 placed | sign-off runs |
+| Cells | slice 22,000, mask 18,000, top 13,000 own, about 119,000 placed in all | missed: slice 24,188, mask 10,191, top 21,157 own (13,310 in the crossbar) at synthesis, 4 x 29,597 + 11,175 + 30,111 = 159,674 placed | sign-off runs |
 | SLVT share | ≤ 28% | slice 12.3%, mask 16.8%, top 10.1% of cells (final netlists) | `make vt-share` |
 | Outline | 1.6:1, long side east-west | 322.7 x 201.7 um, 1.600:1 (65,086 um2) | top |
 | Channels between partitions | ≤ 12 um | 11.88 um (slice rows), 10.8 um (beside the mask partition) | top |
@@ -48,48 +47,48 @@ has a typical-only view, and figures that involve it are estimates.
 The cell count is a miss. The top's own logic is over its estimate because
 of its one-rank crossbar (13,310 cells), and the mask partition is far below
 its estimate even at 40 registers, the largest `MASK_REGS` of the range.
-Layout adds 31,559 cells to the 128,100 of synthesis, and half of them are
+Layout adds 31,574 cells to the 128,100 of synthesis, and half of them are
 the slices' hold buffers (3,976 in each slice).
 
 No target is set for the clock trees. The table gives `clk` at SS from
 `make *-clock-report` and the port skew from the sign-off runs (limit
-55.5 ps).
+55.5 ps). The top's port skew is the command's figure for the ECO's top.
+On the base top, whose database is identical to release 1.0's, it measured
+50.8 ps, where the command had given 36.4 ps in run clean-4.
 
 | Level | Insertion delay | Skew | Port skew | Utilization |
 |---|---|---|---|---|
 | `vrf_slice` | 302-365 ps | 64 ps | 25.3 ps | 59.5% |
 | `vrf_mask` | 273-319 ps | 46 ps | | 64.0% |
-| `huaihe_vrf` | 658-770 ps | 112 ps | 36.4 ps | 72.4% with partitions |
+| `huaihe_vrf` | 658-770 ps | 112 ps | 51.5 ps | 72.4% with partitions |
 
 ## Status
 
-Release 1.0 is commit 2de89ff, the last state in which every level was
-signed off. One `make signoff` from a clean checkout of 50acbb4 (run
-clean-4) signed off each level in both modes, `func` and `shift`, and passed
-`make own-checks`, and `signoff run --release` passed every level on the
-checkout of 2de89ff (`runs/release-1.0.rst`).
+The design is the top of release 1.0 (commit 2de89ff) with one functional
+ECO, and its partitions as released. The ECO repairs two faults of release
+1.0 in the top. A core reset of a single cycle let `iss_ready` rise for one
+cycle during the reset, and two reset pulses close together could leave a
+crossing's handshake with two transfers in flight (design review S5).
+`rtl/` keeps release 1.0's RTL, the repairs and the tests that release 1.0
+fails are in `eco/reset_fixes.patch`, and the ECO is a scripted stage on
+release 1.0's routed top (`runs/reset-eco.rst`).
 
-Release 1.0 has one known fault. With a core reset of a single cycle,
-`iss_ready` is high for one cycle during the reset, so an op issued then is
-taken. Resets of two cycles or more are correct. The fix is in the current
-RTL (`runs/rtl-freeze.rst`), and `core_reset` now tests resets of one, two
-and three cycles. It changed the placement of the top, and the top has not
-closed since. Run clean-5 (a clean checkout of 117d035, with the top rebuilt
-at 671f147) gave:
+Run clean-6 rebuilt every level from a clean checkout, and the final
+netlists and DEFs are identical to release 1.0's. Its results:
 
-| Level | Verdict | What fails |
-|---|---|---|
-| `vrf_mask` | **SIGNOFF PASS** | nothing, database identical to clean-4 |
-| `vrf_slice` | **SIGNOFF PASS** | nothing, database identical to clean-4 |
-| `huaihe_vrf` | **SIGNOFF FAIL** | setup at SS -75.0 ps on 28 crossbar endpoints, 7 crossbar pins up to 329 ps against the 320 ps slew limit, and the record check on those figures |
+| Configuration | Verdict |
+|---|---|
+| `vrf_slice` | **SIGNOFF PASS** (28 checks) |
+| `vrf_mask` | **SIGNOFF PASS** (27 checks) |
+| `huaihe_vrf`, release 1.0's top | **SIGNOFF PASS** (31 checks) |
+| `huaihe_vrf_eco`, the ECO's top | **SIGNOFF PASS** (31 checks; 19 cells added, 4 removed, 30 nets rerouted) |
 
-The failing items of the top are listed in `signoff/pending`, and the run
-record "Closure of the top" gives their cause. Of the own checks on
-clean-5's databases, only flat timing failed, on the same crossbar setup
-miss (-75.0 ps at SS in func mode). Flat hold passed at SS (+6.9 ps, +16.4
-ps across the partition boundaries) and FF (+5.9 ps), and the four-state
-check, scan shift through all 47 chains of the top and every partition
-chain, the clock reports, the floorplan checks and the SLVT share passed.
+Of the own checks, all passed but the top's scan shift. All 47 chains of
+the ECO's top shift clean, but the ECO's six `hs_hold` registers are plain
+flops on no chain, which stands in `signoff/pending`. So the design is not
+signed off. Clean-6 was also not one call of `make signoff`, since the
+ECO's scripts were written while it ran, and the run record says which
+commit each step ran at.
 
 Open items that do not fail a check are listed in the run records. When
 `ld_take` and `ld_data` are both one cycle late, no port shows it
@@ -108,6 +107,7 @@ RTL freeze is declared on the RTL of commit a39c121 (`runs/rtl-freeze.rst`).
 | `models/` | simulation models of the register-file macro and the clock-gate cell |
 | `tb/`, `model/`, `tests/cases/` | testbench, Python reference model and its generated run programs |
 | `flow/` | constraints by level and mode, ORFS configurations and hooks, floorplan generators |
+| `eco/` | the functional ECO of release 1.0: its patch to the RTL and tests, the edit and routing scripts of the top |
 | `signoff/` | sign-off configurations and the locked limits of each level |
 | `scripts/` | the project's own checks |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -121,9 +121,10 @@ targets are:
 
 | Target | What it does |
 |---|---|
-| `make ci` | lock, design, bench, coverage and mutants on RTL, the slice flow through global placement with its checks, `signoff --early` on every level, and the four-state reset check |
-| `make signoff` | every level from a clean checkout to GDS, the `signoff` command on each, then `make own-checks` |
-| `make own-checks` | the project's own checks on the final databases: four-state reset, flat timing, scan shift through every chain, clock report (utilization, insertion delay, skew), floorplan check and SLVT share |
+| `make ci` | lock, design, bench, coverage and mutants on RTL, the same on the ECO's patched copy with its four-state and reset-pair tests, the slice flow through global placement with its checks, `signoff --early` on every level, and the four-state reset check |
+| `make signoff` | every level from a clean checkout to GDS, the ECO of the top, the `signoff` command on each level and on the ECO (`signoff/huaihe_vrf_eco.toml`), then `make own-checks` |
+| `make own-checks` | the project's own checks on the final databases, the ECO's for the top: four-state reset, the patched copy's four-state and reset-pair tests, flat timing, scan shift through every chain, clock report (utilization, insertion delay, skew), floorplan check and SLVT share |
+| `make eco-src`, `make huaihe_vrf-eco` | the patched copy under `build/eco/src`; the ECO of the top into the `eco` variant of its work area |
 | `make vrf_slice-views`, `make vrf_mask-views` | a partition to GDS and its LEF and Liberty at SS, TT and FF, one corner a session |
 | `make huaihe_vrf-gds` | the top to GDS against the partition views (`TOP_VIEWS=interim` for placement before they exist), with a routed timing ECO on the extracted layout after detailed routing (`flow/huaihe_vrf/timing_eco.tcl`, `eco_route.tcl`) |
 | `make huaihe_vrf-flat-timing` | flat timing of both levels with each level's netlist and extracted parasitics, func and shift at SS and FF |

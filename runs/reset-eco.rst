@@ -192,17 +192,19 @@ bench") share an environment that assumed each reset asserted alone at
 least eight ring cycles after the other. The patch drops that assumption,
 keeping the power-up reset and the clock ratio. Results without it:
 
-================  ===========================  ===========================
-Case              release 1.0 RTL              patched RTL
-================  ===========================  ===========================
-six short cases   not run                      EQUIVALENT, 253 s together
-``stat_copy``     NOT EQUIVALENT, 18 s         EQUIVALENT, 128 s
-``slice_seen``    NOT EQUIVALENT, as expected  NOT EQUIVALENT, as expected, 195 s
-``mask_hs_reset`` EQUIVALENT, 2,781 s          MASKRESULT
-================  ===========================  ===========================
+===================  ===========================  ======================================
+Case                 release 1.0 RTL              patched RTL
+===================  ===========================  ======================================
+six short cases      not run                      EQUIVALENT, 253 s together
+``stat_copy``        NOT EQUIVALENT, 18 s         EQUIVALENT, 128 s
+``slice_seen``       NOT EQUIVALENT, as expected  NOT EQUIVALENT, as expected, 195 s
+``mask_hs_reset``    EQUIVALENT, 2,781 s          not decided after 134 min
+===================  ===========================  ======================================
 
 ``stat_copy`` compares the ring copies of a status count, and on release
-1.0's RTL it fails for the fault that the patch repairs.
+1.0's RTL it fails for the fault that the patch repairs. ``mask_hs_reset``
+on the patched RTL had not ended after 134 minutes of its three-hour limit
+when this record was written, so it is not a pass.
 
 What was not done
 -----------------

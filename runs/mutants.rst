@@ -181,7 +181,8 @@ a ``make signoff``, and a run with the harness before ``cluster_env.sv``,
 beside two other proofs and a ``make signoff``, stopped undecided at a
 75-minute limit. A run at commit ``2ec58c2``, beside the layout runs of the
 top, proved it in 100 minutes, within the two hours it was then given. Its
-limit is now three hours. ``slice_seen`` expects NOT
+limit is now six hours, since it took 2 h 18 min on the ECO's RTL without
+the reset-spacing assumption. ``slice_seen`` expects NOT
 EQUIVALENT, because slice 8 is caught by a test (below), and took 10, 25.6
 and 15.5 minutes.
 

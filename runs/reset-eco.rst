@@ -197,14 +197,19 @@ Case                 release 1.0 RTL              patched RTL
 ===================  ===========================  ======================================
 six short cases      not run                      EQUIVALENT, 253 s together
 ``stat_copy``        NOT EQUIVALENT, 18 s         EQUIVALENT, 128 s
-``slice_seen``       NOT EQUIVALENT, as expected  NOT EQUIVALENT, as expected, 195 s
-``mask_hs_reset``    EQUIVALENT, 2,781 s          not decided after 134 min
+``slice_seen``       NOT EQUIVALENT, as expected  NOT EQUIVALENT, as expected, 277 s
+``mask_hs_reset``    EQUIVALENT, 2,781 s          EQUIVALENT, 8,295 s
 ===================  ===========================  ======================================
 
 ``stat_copy`` compares the ring copies of a status count, and on release
-1.0's RTL it fails for the fault that the patch repairs. ``mask_hs_reset``
-on the patched RTL had not ended after 134 minutes of its three-hour limit
-when this record was written, so it is not a pass.
+1.0's RTL it fails for the fault that the patch repairs. Its
+counterexample gives the core side a handshake reset of about four ``clk``
+cycles with no ring-side reset. ``mask_hs_reset`` took 2 h 18 min on the
+patched RTL, mostly alone, so its time limit is now six hours. A first run
+of it and of ``slice_seen`` had built their models on an earlier form of the
+repair, whose core side synchronized the ring side's gates before their
+register; that ``mask_hs_reset`` run was stopped undecided at 3 h 48 min, and
+both were run again on the final RTL.
 
 What was not done
 -----------------

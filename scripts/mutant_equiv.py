@@ -55,7 +55,9 @@ CASES = {
         "harness": "mask_hs_reset.sv",
         "copies": [],
         "shared": {"vrf_rst": ["rtl/common/vrf_sync.sv", "rtl/top/vrf_rst.sv"]},
-        "timeout": 10800,
+        # 138 minutes alone on the ECO's RTL without the reset-spacing
+        # assumption, and load has doubled its time before
+        "timeout": 21600,
     },
     "slice_seen": {
         "module": "vrf_cdc_word",

@@ -4,18 +4,26 @@
 # their connections to the registers the patch names, and the script stops on
 # any structure it does not expect. New cells go into free sites, no base
 # cell moves, and the wires of every net whose pins changed are removed for
-# eco/route_touched.py.
+# eco/route_touched.py. The six new hold registers are scan flops on the
+# scan enable of u_core_on_ring, stitched into its ring_clk chain right
+# after it; ECO_CHAIN_EDIT receives that insertion for eco/chains.py.
+
+proc stop {message} {
+  puts "reset_fixes: ERROR: $message"
+  exit 1
+}
+
+foreach variable {ECO_INPUT ECO_OUTPUT ECO_NETS ECO_CHAIN_EDIT} {
+  if { ![info exists ::env($variable)] } {
+    stop "$variable is not set"
+  }
+}
 
 read_db $::env(ECO_INPUT)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set created {}
 set touched {}
-
-proc stop {message} {
-  puts "reset_fixes: ERROR: $message"
-  exit 1
-}
 
 proc inst {name} {
   set found [$::block findInst $name]
@@ -184,14 +192,19 @@ odb::dbInst_destroy $ring_root
 
 set ring_clock [pin_net [inst $core_on_ring] CLK]
 touch $ring_clock
+set scan_enable [pin_net [inst $core_on_ring] SE]
+touch $scan_enable
 set hold_n {}
+set hold_flops {}
 set names [list "u_rst.hs_hold\\\[0\\\]\$_DFF_P_"]
 foreach bit {1 2 3 4 5} {
   lappend names "u_rst.hs_hold\\\[$bit\\\]\$_SDFF_PN0_"
 }
 foreach bit {0 1 2 3 4 5} {
-  set flop [new_cell DFFHQNx1_ASAP7_75t_L [lindex $names $bit] $x $y]
+  set flop [new_cell SDFHx1_ASAP7_75t_L [lindex $names $bit] $x $y]
+  lappend hold_flops $flop
   connect $flop CLK $ring_clock
+  connect $flop SE $scan_enable
   set qn [new_net eco_hs_hold_n_$bit]
   connect $flop QN $qn
   lappend hold_n $qn
@@ -223,6 +236,54 @@ connect $decide A2 $core_on_ring_n
 connect $decide B1 $any_net
 connect $decide B2 [lindex $hold_n 5]
 connect $decide Y $ring_hs
+
+# Scan: the chain's hop out of u_core_on_ring (its QN, through any hold
+# buffers, to the SI of the next flop) now passes the six hold registers in
+# order. The first takes u_core_on_ring's QN, and the hop's first load moves
+# to the last one's QN.
+set chain_net [pin_net [inst $core_on_ring] QN]
+set hop {}
+foreach iterm [$chain_net getITerms] {
+  if { ![$iterm isInputSignal] } {
+    continue
+  }
+  set load [$iterm getInst]
+  set reach $iterm
+  while { [regexp {^(BUF|HB)} [master_of $load]] } {
+    set out [pin_net $load Y]
+    set next {}
+    foreach other [$out getITerms] {
+      if { [$other isInputSignal] } {
+        lappend next $other
+      }
+    }
+    if { [llength $next] != 1 } {
+      break
+    }
+    set reach [lindex $next 0]
+    set load [$reach getInst]
+  }
+  if { [[$reach getMTerm] getName] eq "SI" } {
+    lappend hop [list $iterm $load]
+  }
+}
+if { [llength $hop] != 1 } {
+  stop "[$chain_net getName] leads to [llength $hop] scan inputs, not one"
+}
+lassign [lindex $hop 0] hop_iterm next_flop
+touch $chain_net
+set previous $chain_net
+foreach flop $hold_flops qn $hold_n {
+  connect $flop SI $previous
+  set previous $qn
+}
+set hop_cell [$hop_iterm getInst]
+set hop_pin [[$hop_iterm getMTerm] getName]
+connect $hop_cell $hop_pin $previous
+set out [open $::env(ECO_CHAIN_EDIT) w]
+puts $out [string map {\\ {}} [join [concat [list $core_on_ring [$next_flop getName]] [lmap flop $hold_flops {$flop getName}]] \n]]
+close $out
+puts "reset_fixes: chain hop $core_on_ring -> [$next_flop getName] passes the six hold registers, from [$hop_cell getName]/$hop_pin"
 
 # core side: the old u_ring_on_core registers become u_hs_on_core and take
 # the registered ring-side decision

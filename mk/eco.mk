@@ -35,12 +35,13 @@ eco-synth: eco-src huaihe_vrf-views
 
 # The ECO on the base's final database: edit and place, then route the
 # touched nets alone, then the flow's finish and GDS in the eco variant. The
-# chain list follows the synchronizer that the ECO renames.
+# chain list follows the synchronizer that the ECO renames and the hold
+# registers that it stitches into a ring_clk chain.
 $(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb \
-		$(call content,eco/reset_fixes.tcl eco/route_touched.py)
+		$(call content,eco/reset_fixes.tcl eco/route_touched.py eco/chains.py)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
 	ECO_INPUT=$(TOP_RESULTS)/6_final.odb ECO_OUTPUT=$(ECO_RESULTS)/5_1_eco_edit.odb \
-		ECO_NETS=$(ECO_RESULTS)/5_1_eco_nets.txt \
+		ECO_NETS=$(ECO_RESULTS)/5_1_eco_nets.txt ECO_CHAIN_EDIT=$(ECO_RESULTS)/5_1_eco_chain.txt \
 		openroad -exit -no_init -no_splash -threads 8 eco/reset_fixes.tcl > $(ECO_LOGS)/5_1_eco_edit.log 2>&1 \
 		|| { tail -n 20 $(ECO_LOGS)/5_1_eco_edit.log; exit 1; }
 	grep "^reset_fixes:" $(ECO_LOGS)/5_1_eco_edit.log
@@ -51,7 +52,7 @@ $(ECO_RESULTS)/5_route.odb: $(TOP_RESULTS)/6_final.odb \
 		|| { tail -n 20 $(ECO_LOGS)/5_2_eco_route.log; exit 1; }
 	grep "^route_touched:" $(ECO_LOGS)/5_2_eco_route.log
 	cp $(TOP_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	sed 's/u_rst\.u_ring_on_core\./u_rst.u_hs_on_core./g' $(TOP_WORK)/scan/chains.json > $(ECO_RESULTS)/chains.json
+	python3 eco/chains.py $(TOP_WORK)/scan/chains.json $(ECO_RESULTS)/5_1_eco_chain.txt $(ECO_RESULTS)/chains.json
 	cp $(ECO_RESULTS)/5_2_eco_route.odb $@
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb

@@ -13,13 +13,15 @@ gds = "build/huaihe_vrf/results/asap7/huaihe_vrf/eco/6_final.gds"
 start = "build/huaihe_vrf/results/asap7/huaihe_vrf/base/6_final.odb"
 keep = ["pins", "outline", "clock_tree", "placement"]
 except = ["_6356_", "_6365_", "u_rst.u_ring_on_core.*", "u_rst.u_hs_on_core.*", "u_rst.hs_hold*"]
-reason = "the patch's own changes: the NAND2 gates that decided the handshake resets on each side (_6356_ for clk, _6365_ for ring_clk) are removed, the u_ring_on_core synchronizer becomes u_hs_on_core when it takes the ring-side decision, and the six hs_hold registers join the ring_clk tree"
+reason = "the patch's own changes: the NAND2 gates that decided the handshake resets on each side (_6356_ for clk, _6365_ for ring_clk) are removed, the u_ring_on_core synchronizer becomes u_hs_on_core when it takes the ring-side decision, and the six hs_hold registers join the ring_clk tree and its scan chain"
 
 # ECO size, from the patch: six hs_hold registers, nine gates of the ring-side
 # decision and its thermometer, the core-side inverter, the iss_ready AND, and
 # the renamed synchronizer's two registers; two NAND2 gates and the two old
-# names go. 26 nets change pins, and the rule check after routing may send
-# up to four neighbours back to the router.
+# names go. 27 nets change pins (26 of the logic, and the scan enable that
+# the hs_hold scan flops join; their scan hop rides on nets the logic
+# changes anyway), and the rule check after routing may send up to three
+# neighbours back to the router.
 [[goal]]
 figure = "cells_added"
 max = 19

@@ -57,12 +57,13 @@ The ECO
 -------
 
 ``reset_fixes.tcl`` finds each gate by its connections to the registers
-that the patch names, and stops on any other structure. On the base it
-reported::
+that the patch names, and stops on any other structure. On the base, in
+run eco-2, it reported::
 
+    reset_fixes: chain hop u_rst.u_core_on_ring.q$_DFF_P_ -> u_ring.ctrl_ring\[15\]$_SDFFE_PN0P_ passes the six hold registers, from hold5592/A
     reset_fixes: iss_ready takes top_rst_n from net6624, 36.9 um away
     reset_fixes: 233 fill cells cleared
-    reset_fixes: 17 cells added, 2 removed, 2 renamed, 26 nets to route
+    reset_fixes: 17 cells added, 2 removed, 2 renamed, 27 nets to route
 
 The two NAND2 gates that decided the handshake resets (``_6356_`` for
 ``clk``, ``_6365_`` for ``ring_clk``) were removed. An AOI22 with the six
@@ -72,6 +73,19 @@ ring-side decision, an inverter the core side, and an AND2 gates
 ``u_hs_on_core`` and take the registered decision. Fill cells within 6 um
 and four rows of the new cells made room, every base cell was locked for the
 legalizer, and the script checks that none moved.
+
+The ``hs_hold`` registers are ``SDFHx1`` scan flops, as the flow makes every
+flop of the top, on the scan enable net of ``u_core_on_ring.q`` (``net672``)
+and on its clock leaf. They sit in ``ring_clk`` chain 7 right after
+``u_core_on_ring.q``: the first takes its ``QN`` on ``SI``, and the hop's
+hold buffers (from ``hold5592``), which the base put in for the hop to
+another clock leaf, now follow ``hs_hold[5]``. The hop's net already changes
+for the logic (it fed ``_6365_``), so the chain adds one net to route, the
+scan enable. ``eco/chains.py`` writes the ECO's chain list from the base's,
+with the renamed synchronizer and the six flops inserted; it stops unless
+the hop is found once, on a ``ring_clk`` chain, followed by the flop that
+the edit names. Chain 7 now holds 90 flops. In run eco-1 the six registers
+were plain ``DFFHQNx1`` flops on no chain.
 
 The detailed router reroutes every regular net it sees, so
 ``route_touched.py`` holds the other 31,567 nets for its run as special
@@ -85,10 +99,13 @@ found four corner-spacing violations between the new wires and held
 neighbours, which the router had not seen in the copied shapes::
 
     route_touched: round 1: Corner Spacing of _3145_ net6624
-    route_touched: round 1: Corner Spacing of _1075_ _1082_
+    route_touched: round 1: Corner Spacing of _1521_ clknet_3_0__leaf_ring_clk_regs
     route_touched: round 1: Corner Spacing of _1514_ clknet_3_0__leaf_ring_clk_regs
-    route_touched: round 1: Corner Spacing of net672 u_rst.hs_hold\[4\]$_SDFF_PN0_
-    route_touched: 30 nets routed in 2 rounds, 4 of them neighbours of the changed nets: _1075_ _1514_ _3145_ net672
+    route_touched: 30 nets routed in 2 rounds, 3 of them neighbours of the changed nets: _1514_ _1521_ _3145_
+
+In run eco-1, with 26 changed nets, the check had found four violations and
+sent four neighbours back (``_1075_ _1514_ _3145_ net672``), also 30 nets in
+all.
 
 A first sign-off run of the ECO, before that rule check existed, failed on
 exactly those four (``routing``: Corner_Spacing on M2 and M3; ``drc``: M2.S.6
@@ -98,9 +115,13 @@ header, which named its database, and ``record``, which had no row yet.
 Slack, electrical, equivalence, gate simulation, crossings and the rest
 passed.
 
-Both scripts stop with a message on a bad input. Given the ECO's own
+The scripts stop with a message on a bad input. Given the ECO's own
 routed database, ``reset_fixes.tcl`` stopped with ``no instance
-u_rst.u_ring_on_core.meta$_DFF_P_`` and exit 1, and ``route_touched.py``,
+u_rst.u_ring_on_core.meta$_DFF_P_`` and exit 1, and without
+``ECO_CHAIN_EDIT`` with ``ECO_CHAIN_EDIT is not set``. ``chains.py``
+stopped with exit 1 on an edit whose follower was changed to
+``ctrl_ring[14]`` (``is not followed by``) and on the ECO's own chain list
+(``0 flops of u_rst.u_ring_on_core. renamed, not 2``). ``route_touched.py``,
 given a net that still has its wire, with ``u_rst.ring_hs still has its
 wire``. On ``vrf_mask``'s routed database, with a buffer put into one net by
 hand, it routed the two changed nets and held the other 10,980 unchanged.
@@ -151,6 +172,23 @@ but the six ``hs_hold`` registers are on no chain::
 They are plain flops. Stitching them into a ``ring_clk`` chain would need
 scan flops and a changed chain on the routed top, and was not done. The
 miss stands in ``signoff/pending``.
+
+Run eco-2 (commit ``cdaa183``) made the ECO again on clean-6's base with
+the ``hs_hold`` registers on chain 7. Its sign-off run ended::
+
+    SIGNOFF PASS huaihe_vrf_eco: 32 passed; not applicable: antenna, faults
+
+with the same goals met (19 cells added, 4 removed, none moved or resized,
+30 nets rerouted) and the figures of eco-1 but for the cell area (+0.44
+um2 for the scan flops) and the wire (468,782 um). The ``record`` check
+passed against eco-1's rows. The top's scan shift now passes::
+
+    pass chain  7 scan_in[7] -> scan_out[7] on ring_clk: 90 flops
+    scan shift huaihe_vrf: pass, 47 of 47 chains pass; 4006 of 4006 flops of the level on chains; lengths 55 to 560; 1220 cycles on each clock
+
+and flat timing gave the figures of eco-1 in both modes (func and shift:
+setup +6.2 ps and hold +10.6 ps at SS, hold +5.9 ps at FF). The other own
+checks were not run again on eco-2 alone.
 
 Tests on the patched copy
 -------------------------
@@ -214,9 +252,8 @@ both were run again on the final RTL.
 What was not done
 -----------------
 
-The six ``hs_hold`` registers are outside the scan chains. The reset-pair
-test runs on RTL with idle ports, and its 1111 ps bound never fired on
-either RTL.
+The reset-pair test runs on RTL with idle ports, and its 1111 ps bound
+never fired on either RTL.
 
 Clean-6 was not one call of ``make signoff``. Its clone was moved forward
 between the stages as the ECO's scripts were written: the partitions were

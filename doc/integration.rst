@@ -152,16 +152,17 @@ the committed mode files give the reason for each exception.
 To rebuild the set, run ``make signoff`` (or bring each level's final
 database up to date), then ``make huaihe_vrf-flat-timing`` for the port
 slacks, then ``make handoff``. ``HANDOFF_THREADS`` sets the threads of each
-OpenROAD session (2 by default). The whole set took about five minutes on
-the databases of clean-6 and its ECO, and none of it is committed.
+OpenROAD session (2 by default). The whole set took about seven minutes on
+the databases of clean-7, and none of it is committed.
 
 Figures of the layout
 ---------------------
 
 The hand-off carries release 1.0's partitions and its top after the ECO.
-Run clean-6 rebuilt the levels with databases identical to release 1.0's,
-and run eco-1 made the ECO (the run record "ECO of release 1.0"). The
-figures below are from their sign-off and own checks.
+Run clean-7, one ``make signoff`` from a clean checkout, rebuilt the levels
+with databases identical to release 1.0's and made the ECO (the run record
+"ECO of release 1.0"). The figures below are from its sign-off and own
+checks.
 
 ==========================  =============  =============  =============
 Figure                      ``vrf_slice``  ``vrf_mask``   ``huaihe_vrf``

@@ -249,6 +249,35 @@ repair, whose core side synchronized the ring side's gates before their
 register; that ``mask_hs_reset`` run was stopped undecided at 3 h 48 min, and
 both were run again on the final RTL.
 
+Clean-7: one make signoff from a clean checkout
+-----------------------------------------------
+
+A fresh clone of ``cdaa183``, with an empty build folder, ran ``make
+signoff`` as one call at eight threads. It started at 06:31 and ended at
+09:54 with exit status 0. The six final netlists and DEFs of the three
+levels have the SHA-256 sums of release 1.0 given above, and the ECO's
+``6_final.v`` and ``6_final.def`` are identical to those of eco-2. The
+verdicts::
+
+    SIGNOFF PASS vrf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vrf_mask: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS huaihe_vrf: 31 passed; not applicable: frozen, antenna, faults
+    SIGNOFF PASS huaihe_vrf_eco: 32 passed; not applicable: antenna, faults
+    own-checks: pass
+
+The ECO stage reported the lines of eco-2 (27 nets to route, 30 routed in
+2 rounds with 3 neighbours, chain 7 of 90 flops). The ECO's figures are
+those of eco-2: setup +46.6 ps and hold +9.7 ps, port skew 51.5 ps (the
+base top 50.8 ps), 19 cells added, 4 removed, 30 nets rerouted. The own
+checks gave flat timing setup +6.2 ps and hold +10.6 ps at SS and hold
++5.9 ps at FF in both modes, scan shift through all 47 chains with 4,006 of
+4,006 flops of the top on chains, ``clk`` 658.0 to 769.9 ps (skew 111.9
+ps) and ``ring_clk`` 252.9 to 316.4 ps over 90 registers at the top, SLVT
+10.1% of 30,111 cells, and the reset-pair test ``RESET PAIRS PASS: 487
+pairings, 12 crossings each`` on the patched copy. ``make handoff`` on the
+same build then wrote the 40 hand-off files, the top's from the ECO's
+database. ``signoff/pending`` was empty for the run.
+
 What was not done
 -----------------
 
@@ -264,3 +293,4 @@ ECO's chain list, which that commit's ECO stage writes and which was made
 by hand here with the same command. No stage input of the flow changed
 over these commits. ``make handoff`` then wrote the 40 hand-off files, the
 top's from the ECO's database (``build/handoff/MANIFEST.csv``).
+Clean-7 repeated the whole of it as one call from a clean checkout.

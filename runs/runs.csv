@@ -68,3 +68,6 @@ clean-6,huaihe_vrf,base top of the ECO (SIGNOFF PASS; netlist and DEF identical 
 eco-1a,huaihe_vrf,functional ECO on clean-6's top (failed: frozen; routing and drc on 4 corner-spacing violations; rebuilt; record),0.0466,0,0.0097,0,4,30111,64738,64027b6,reset-eco.rst
 eco-1,huaihe_vrf,functional ECO with the rule check's second routing round (SIGNOFF PASS; scan shift: 6 flops on no chain),0.0466,0,0.0097,0,0,30111,64738,ae559fd,reset-eco.rst
 eco-2,huaihe_vrf,functional ECO on clean-6's top with the hs_hold registers scan flops on ring_clk chain 7 (SIGNOFF PASS; scan shift passes; flat timing passes),0.0466,0,0.0097,0,0,30111,64738,cdaa183,reset-eco.rst
+clean-7,vrf_slice,make signoff as one call from a clean checkout (SIGNOFF PASS; netlist and DEF identical to release 1.0),0.021,0,0.015,0,0,29597,8883,cdaa183,reset-eco.rst
+clean-7,vrf_mask,make signoff as one call from a clean checkout (SIGNOFF PASS; netlist and DEF identical to release 1.0),0.013,0,0.006,0,0,11175,3245,cdaa183,reset-eco.rst
+clean-7,huaihe_vrf,make signoff as one call from a clean checkout: base top identical to release 1.0 (SIGNOFF PASS) and its ECO identical to eco-2 (SIGNOFF PASS; own checks pass),0.0466,0,0.0097,0,0,30111,64738,cdaa183,reset-eco.rst

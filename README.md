@@ -11,13 +11,13 @@ mask partition (`vrf_mask`).
 
 ![Routed top: the west strip and the mask partition on the left, the four slices around the spine](doc/images/huaihe_vrf_eco_routed.png)
 
-*The top after the functional ECO of release 1.0 (run eco-1 in `runs/runs.csv`, commit ae559fd).*
+*The top after the functional ECO of release 1.0 (run clean-7 in `runs/runs.csv`, commit cdaa183).*
 
 ## Targets and results
 
-The figures are those of run clean-6, which rebuilt release 1.0's levels
-from a clean checkout, and of its ECO, run eco-1 at commit ae559fd, unless
-the Run column names another. Bench figures come from the testbench on the
+The figures are those of run clean-7, one `make signoff` from a clean
+checkout of commit cdaa183, which rebuilt release 1.0's levels and made
+their ECO, unless the Run column names another. Bench figures come from the testbench on the
 ECO's patched RTL and on the netlists in the sign-off runs. Timing, power and drop come
 from the routed layouts with extracted parasitics. The register-file macro
 has a typical-only view, and figures that involve it are estimates.
@@ -42,7 +42,7 @@ has a typical-only view, and figures that involve it are estimates.
 | Static IR drop | ≤ 3% per rail (0.5% per partition, 2.5% top) | mask 0.165%, slice 0.467%, top 2.27% | sign-off runs |
 | Mutants | 85% of 30, 70% of 20 in control | mask 30 and 16, slice 28 and 19, top 30 and 18 | sign-off runs, `runs/mutants.rst` |
 | Coverage | 90% of lines and branches | 100% and 100% at every level | sign-off runs |
-| Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, mask 504-505 and 55, top 47 chains of 55 to 560, all shifted clean | `make scan-shift-*` |
+| Scan chains | at most 600 flops, split by partition and clock | slice 401-402 and 80, mask 504-505 and 55, top 47 chains of 55 to 560 (its own `ring_clk` chain 90 with the ECO's six registers), all shifted clean | `make scan-shift-*` |
 
 The cell count is a miss. The top's own logic is over its estimate because
 of its one-rank crossbar (13,310 cells), and the mask partition is far below
@@ -73,22 +73,26 @@ crossing's handshake with two transfers in flight (design review S5).
 fails are in `eco/reset_fixes.patch`, and the ECO is a scripted stage on
 release 1.0's routed top (`runs/reset-eco.rst`).
 
-Run clean-6 rebuilt every level from a clean checkout, and the final
-netlists and DEFs are identical to release 1.0's. Its results:
+Run clean-7 was one call of `make signoff` from a clean checkout of commit
+cdaa183. It rebuilt every level, and the final netlists and DEFs of the
+three levels are identical to release 1.0's. It then made the ECO and ran
+the command on each level and on the ECO:
 
 | Configuration | Verdict |
 |---|---|
 | `vrf_slice` | **SIGNOFF PASS** (28 checks) |
 | `vrf_mask` | **SIGNOFF PASS** (27 checks) |
 | `huaihe_vrf`, release 1.0's top | **SIGNOFF PASS** (31 checks) |
-| `huaihe_vrf_eco`, the ECO's top | **SIGNOFF PASS** (31 checks; 19 cells added, 4 removed, 30 nets rerouted) |
+| `huaihe_vrf_eco`, the ECO's top | **SIGNOFF PASS** (32 checks; 19 cells added, 4 removed, 30 nets rerouted) |
 
-Of the own checks, all passed but the top's scan shift. All 47 chains of
-the ECO's top shift clean, but the ECO's six `hs_hold` registers are plain
-flops on no chain, which stands in `signoff/pending`. So the design is not
-signed off. Clean-6 was also not one call of `make signoff`, since the
-ECO's scripts were written while it ran, and the run record says which
-commit each step ran at.
+`make own-checks`, the last step of the same call, passed every check on
+the final databases, the ECO's for the top: the four-state check, the
+patched copy's four-state and reset-pair tests, flat timing at SS and FF in
+both modes, scan shift through all 47 chains with all 4,006 flops of the
+top on a chain, the clock reports, the floorplan checks and the SLVT share.
+`signoff/pending` is empty, so the design is signed off. `make handoff` on
+the same build wrote the 40 hand-off files, the top's from the ECO's
+database.
 
 Open items that do not fail a check are listed in the run records. When
 `ld_take` and `ld_data` are both one cycle late, no port shows it

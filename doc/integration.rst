@@ -50,7 +50,9 @@ running. After that either may be asserted at any time and for any length,
 alone or overlapping the other, down to a single cycle of its clock. A core
 reset drops ops in flight, clears the register file to zero with good parity
 and keeps the ring registers. ``iss_ready`` is first high 41 cycles after
-the edge at which ``rst_n`` is first sampled high. A ring reset clears the
+the edge at which ``rst_n`` is first sampled high, when ``ring_clk`` runs and
+``ring_rst_n`` has been high for at least eight ``ring_clk`` cycles at that
+edge, and otherwise as the interface gives it. A ring reset clears the
 control registers and disturbs no core traffic. A ring packet that is still
 on the ring when a ring reset reaches the nodes, four ring cycles after
 ``ring_rst_n`` is first sampled low, can be cut, as the interface describes.
